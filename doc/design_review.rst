@@ -1,0 +1,148 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before any
+design work, by reading only. Each finding below was shown with a concrete
+case worked through the plan, and the plan was fixed before the
+specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A stream that ends inside a beat is misparsed. An 11-component table
+       at width 12 gives 135-word blocks, so a one-block draw leaves a spare
+       word in its last beat. The unpacker took it as a header and parsed
+       the next draw three words off.
+     - high
+     - Every block starts on a beat, and the encoder pads the last beat with
+       zero words, which the unpacker drops.
+     - ``test=padding``
+   * - A format change is not atomic. Rewriting five descriptors takes about
+       200 core cycles while old-format blocks wait in the input buffer, so
+       headers were parsed with a mix of old and new descriptors and the
+       stream lost alignment.
+     - high
+     - Two tables, a table select in every header, a copy of the table taken
+       per block at its header, and STATUS bits for the last table selected
+       and for idle.
+     - ``test=registers``
+   * - The lanes starve at every block boundary. With a generic bank two
+       deep, the lanes waited 3 to 6 cycles per block while the next header
+       and the position planes passed, giving 0.89 to 0.92 words per lane
+       per cycle against 0.95, and 0.73 with positions in the last slots.
+     - high
+     - Positions occupy slots 0 to 2, the generic bank holds four
+       components, and the position bank is double-buffered.
+     - ``test=full_load`` (``words_per_lane_cycle``), ``test=positions``
+       (``vertices_per_cycle``)
+   * - The second block buffer's pins face the back of the first. With both
+       64x256 macros pinned on their west edge side by side, 681 nets had to
+       cross the first buffer on M6, against about 548 usable tracks, and
+       the second buffer's hold buffers had no room.
+     - high
+     - The first buffer is mirrored so that both face one output channel of
+       about 25 um. Every pair of macros faces a shared channel, and no
+       macro is turned by 90 degrees.
+     - floorplan check (``scripts/check_floorplan.tcl``) in CI, and zero
+       global-route overflow at the first placement
+   * - Position latency is one cycle over. A row was written in the cycle
+       after its fourth vertex reached the row flops, so its first vertex
+       took seven cycles against six.
+     - medium
+     - The row is written in the fourth vertex's cycle 2 from the three row
+       flops and the position register, and a partial row is written the
+       same way when no vertex follows.
+     - latency assertion in ``vsd_pos_pred``, in every bench run
+   * - References cannot tell unwritten history from valid history. With
+       absolute 16-bit indices, vertex 1 after reset could name index 65535,
+       read a slot never written and get X with no error, and generic-only
+       blocks let stale slots pass.
+     - medium
+     - References are distances of 1 to 128 counted in position vertices. A
+       saturating count since the core reset decides validity, and the
+       bypass tags carry the same qualifier.
+     - ``test=errors``, ``test=resets``
+   * - The throughput bar cannot be met for wide residuals. A position and
+       eight generic components at width 16 need 179 input words for 40
+       output beats, which is 44.75 cycles at four words a cycle.
+     - medium
+     - The full-load workload is a position and 13 generic components
+       averaging about 12 bits (196 words for 60 beats), the figure counts
+       every word on ``out_data``, and the interface states that wider
+       streams are bound by the input.
+     - ``test=full_load``, which prints its input words per output beat
+       beside the figure
+   * - Lane counts of 5 to 7 break the row mapping. At 6 lanes a component
+       takes six cycles (0.89 words per lane per cycle), and six-word steps
+       do not fill eight-word rows of a buffer with no write mask.
+     - medium
+     - ``LANES`` is 4 or 8.
+     - ``LANES = 4`` simulation (``scripts/sim_lanes4.sh``) in CI
+   * - A source that sends references first deadlocks. It filled the
+       two-entry reference skid buffer and then waited on ``ref_ready``
+       before sending compressed data, so both sides waited forever.
+     - medium
+     - The two input streams are independent, and the interface states that
+       no source may wait on the other stream's handshake.
+     - ``test=refs``, with references far ahead of and far behind the data
+   * - The position-only power ratio does not close. With full load at a
+       position and eight generic components, the loop ran 32 of 40 cycles,
+       so the per-vertex path ran 1.25 times as often in the position-only
+       run and was left only about 16% of full load.
+     - medium
+     - Full load is the widest legal block (60 beats), the per-vertex path
+       is budgeted at 15% of full load, and an estimate from the placed
+       netlist with the three activities is made before RTL freeze.
+     - power-ratio run on the placed design, then on the routed design
+   * - Power was to be read at a corner other than the targets'. At SS an
+       SLVT scan flop leaks about 80 nW against about 1 nW at typical, which
+       is worth 4 to 5 points of the 15% idle allowance.
+     - medium
+     - Power and IR drop are read at SS with TT beside, and clock gates,
+       clock buffers and always-clocked flops stay off SLVT.
+     - power-ratio run at SS and TT
+
+A second reading of the plan found three more cases, all of which held for
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Distances that the predictor does not use forced a zero prediction.
+       The second vertex after reset with predictor 1, ``da = 1`` and the
+       unused ``db`` and ``dc`` at 0 predicted zero, and the first vertex
+       after reset set the distance error on every correct stream. A model
+       and RTL that followed the same rule would agree.
+     - high
+     - Only the distances used by the predictor are checked, none for
+       predictor 0, ``da`` for predictor 1 and all three for predictor 2.
+     - ``test=errors``, which includes that vertex and expects no error
+   * - STATUS could not show when a table is free. With blocks on A, B, A, B
+       queued, STATUS read the same after the first and the second B
+       header, and IDLE is also 1 in a gap in fetching. Software that loaded
+       A at the first B header misparsed the second A block and lost block
+       alignment.
+     - high
+     - STATUS holds HEADER_COUNT, the headers parsed since the core reset
+       modulo 256, and software rewrites a table once the count has passed
+       the last block it issued on that table.
+     - ``test=registers``
+   * - Four generic components cannot keep the lanes busy while the next
+       block's position planes pass. With 32-bit positions and 13 generic
+       components at width 10, the header and position planes take 25
+       unpacker cycles against 16 cycles of work in the bank, so the lanes
+       run dry for about 11 cycles a block. The block also needs 64 unpacker
+       cycles for its 60 output beats.
+     - medium
+     - open until ``test=wide`` is measured
+     - ``test=wide``

@@ -1,0 +1,385 @@
+Design
+======
+
+Shymkent-VSD sits between a shader core's attribute fetch unit and the
+vertex shader's input buffer, and turns compressed blocks of 32 vertices back
+into 32-bit attribute words at 1.1 GHz. It is built flat in ASAP7 as one
+level, ``vsd``, with seven SRAM macros. What is seen at its ports and
+registers is specified in the interface document. The sizes and budgets here
+are estimates until the runs in ``runs/`` replace them.
+
+Units
+-----
+
+==================  ====================  ==============  ==========================================================
+Unit                Module                Instance        Job
+==================  ====================  ==============  ==========================================================
+input buffer        ``vsd_in_fifo``       ``u_in_fifo``   port register and a 128-beat FIFO in two register files,
+                                                          with prefetch so that beats leave from flops
+unpacker            ``vsd_unpack``        ``u_unpack``    word aligner over a 256-bit window, header parse and table
+                                                          copy, plane groups of up to four words of one component
+bit-plane decoder   ``vsd_bitplane``      ``u_bitplane``  transposes planes into residual codes, with a generic bank
+                                                          and a double-buffered position bank
+prefix lanes        ``vsd_prefix``        ``u_prefix``    zigzag decode and masked prefix sums, ``LANES`` words a
+                                                          cycle
+reference port      ``vsd_ref_port``      ``u_ref_port``  port register, two-entry skid and field decode of ``ref_``
+position predictor  ``vsd_pos_pred``      ``u_pos_pred``  history read, bypass, parallelogram add, history write,
+                                                          row assembly
+block buffers       ``vsd_blk_buf``       ``u_blk_buf``   write arbitration, ping-pong buffers, output queue
+registers           ``vsd_regs``          ``u_regs``      register port, tables A and B, STATUS, crossing into
+                                                          ``clk``
+reset synchronizer  ``vsd_sync``          ``u_rst_sync``  two flops on ``rst_n``, followed by the ``rst`` register
+wrappers            ``vsd_icg``,                          clock gate, synchronizer and SRAM wrappers
+                    ``vsd_sync``,
+                    ``vsd_rf_128x64``,
+                    ``vsd_sram_64x256``
+==================  ====================  ==============  ==========================================================
+
+Data flow
+---------
+
+Beats enter ``u_in_fifo`` and leave it from flops into ``u_unpack``. The
+unpacker parses each header, takes a copy of the selected table, pushes a
+block record (POS and the generic count) to the block buffers, and then
+passes the planes as groups of at most four words of one component, one
+group per cycle. A component of width ``w`` takes ``max(1, ceil(w/4))``
+groups. The bit-plane decoder collects the groups of a component and hands
+it on, generic components as rows of ``LANES`` codes to the lanes and
+position components as one vertex (three 16-bit residuals) per cycle to the
+predictor. Lane rows and position rows are both written into the block
+buffer that belongs to the block, and a full block drains to ``out_`` from
+the other buffer.
+
+Position loop
+~~~~~~~~~~~~~
+
+The predictor takes a vertex when its residuals, its reference beat and a
+block buffer for its block are all present. Nothing after that stalls.
+
+======  =================================================================================
+Cycle   Vertex ``v``
+======  =================================================================================
+0       The input register holds the distances, predictor, residuals and ``v``'s own
+        index. The addresses ``(index - d) mod 128`` go to ``u_hist_a``, ``u_hist_b`` and
+        ``u_hist_c``, one operand each, for every used and valid distance above 4.
+        Validity and bypass selects are registered.
+1       Read data arrives. Each operand is taken from its macro or from the four most
+        recent vertices in flops. A carry-save adder forms ``a + b + ~c + r`` with a carry
+        in of 1, and a 16-bit carry-propagate adder closes it into the position register.
+2       ``v`` is written to all three history macros at ``index mod 128``. If ``v`` is
+        the fourth of its row, or no vertex is in cycle 1 behind it, the row is written
+        to the block buffer from the three row flops and the position register.
+======  =================================================================================
+
+The loop is the position register, the bypass select, the carry-save adder
+and the carry-propagate adder. For predictor 1 the ``b`` and ``c`` operands
+are forced to 0, and ``~0 + 1`` vanishes modulo 2^16, so the same adder
+serves every predictor.
+
+A row holds four vertices. If vertex ``4k`` enters cycle 0 in cycle ``t``
+and the others follow back to back, vertex ``4k+3`` is in its cycle 2 in
+cycle ``t+5`` and the row is written then. Vertex ``4k`` thus reaches the
+block buffer in its sixth cycle, which meets the limit of six. When a bubble
+follows a vertex, its partial row is written in that vertex's cycle 2 and
+written again as the row fills, so no vertex waits longer. An assertion in
+``vsd_pos_pred`` checks the six cycles on every vertex in every bench run.
+
+Bit-plane decoder
+~~~~~~~~~~~~~~~~~
+
+The generic bank is a ring of ``GEN_DEPTH = 4`` entries, each holding the 32
+codes of one component (32 x 32 bits) and its size. The position bank has
+two halves, each holding 32 vertices of three axes at 17 bits (planes 0 to
+16, which are all that a 16-bit position needs). That is 4,096 flops for the
+generic bank and 3,264 for the position bank.
+
+The depth follows from the gap between blocks. After the last generic
+component of one block, the unpacker must pass the next header and its
+position planes before it reaches a generic component again. That is
+``1 + 3*max(1, ceil(wp/4))`` cycles for position width ``wp``. Four stored
+components give the lanes 16 cycles of work at ``LANES = 8``, so the gap is
+covered up to ``wp = 20``. The full-load workload's positions, at about 12
+bits, need 10 cycles. The position bank is double-buffered, so the next
+block's position planes load while the loop works through the current one.
+The generic bank entries are gated off with ``vsd_icg`` when no generic
+component is in flight.
+
+Lanes
+~~~~~
+
+Each lane produces one 32-bit word per cycle. The lanes decode ``LANES``
+zigzag codes, sum them with a prefix adder in pipeline stages, and add the
+running value of the component, which is the only one-cycle loop (one
+32-bit add, masked to the component's size, cleared at its first row). A
+block-buffer row holds eight words, so ``LANES`` must divide 8 and is 4 or
+8. With 8 lanes a component takes four cycles and one row per cycle is
+written. With 4 lanes two steps make a row. ``LANES`` is set after the first
+synthesis to whichever value comes nearer to 50,000 placed cells.
+
+Block buffers and output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block record allocates one of the two buffers. Positions go to rows 0 to 7
+and generic component ``c`` (counted among the block's generics) to rows
+``8*POS + 4c`` to ``8*POS + 4c + 3``. Position rows take the write port
+ahead of lane rows. A block is released when its position rows and all
+``4g`` lane rows are written. The drain then reads rows from 0 upward into
+an output queue of two or three entries, whose head flops drive ``out_``.
+Because the buffer being drained is never written, each single-port macro
+sees only reads or only writes at a time.
+
+Memories
+--------
+
+=================================  ======================  =========================  ====================================
+Instance                           Macro                   Size                       Use
+=================================  ======================  =========================  ====================================
+``u_in_fifo/u_ram_lo/u_macro``     ``fakeregfile_128x64``  128 x 64, 1 read, 1 write  input buffer, bits 63:0
+``u_in_fifo/u_ram_hi/u_macro``     ``fakeregfile_128x64``  128 x 64, 1 read, 1 write  input buffer, bits 127:64
+``u_pos_pred/u_hist_a/u_macro``    ``fakeregfile_128x64``  128 x 64, 1 read, 1 write  history for operand a, bits 47:0
+``u_pos_pred/u_hist_b/u_macro``    ``fakeregfile_128x64``  128 x 64, 1 read, 1 write  history for operand b, bits 47:0
+``u_pos_pred/u_hist_c/u_macro``    ``fakeregfile_128x64``  128 x 64, 1 read, 1 write  history for operand c, bits 47:0
+``u_blk_buf/u_ram0/u_macro``       ``fakeram7_64x256``     64 x 256, 1 port           block buffer 0
+``u_blk_buf/u_ram1/u_macro``       ``fakeram7_64x256``     64 x 256, 1 port           block buffer 1
+=================================  ======================  =========================  ====================================
+
+The kit gives these macros as abstract views with typical-only timing (0.7 V,
+25 C), with 218 ps from clock to output and 50 ps of setup and hold on
+every input. Every figure below that uses them is an estimate, and signoff derates
+them by 10%. The testbench uses the project's own simulation models in
+``tb/macros/``. No read and write of one register-file address in one cycle
+is relied on.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks everything except the request side of the register port,
+which runs on ``cfg_clk``. A register access crosses by the four-phase
+handshake. ``reg_req`` is registered on ``cfg_clk`` and passes two ``clk``
+flops (``vsd_sync``). The access is done on the tables and STATUS in the
+``clk`` domain, and a done level returns through two ``cfg_clk`` flops to
+``reg_ack``. Address, write data and the read data are held stable by the
+protocol and cross as data qualified by the handshake, with no synchronizer
+of their own. Read data is loaded into ``cfg_clk`` flops on the edge at which
+``reg_ack`` rises. A qualified bus must settle within one period of the
+receiving clock, because its qualifier passes two flops of that clock, so we
+bound it by that period (909 ps into ``clk``, 5 ns into ``cfg_clk``) and
+check no hold across the crossing.
+
+``rst_n`` passes ``u_rst_sync`` and one more register to become ``rst``, the
+synchronous core reset of every unit. ``cfg_rst_n`` has its own synchronizer
+on ``cfg_clk`` in ``u_regs``. Flops use a synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous reset. Every handshake output is a
+flop ANDed with its domain's out-of-reset flop, so no port offers or takes a
+transfer while the logic behind it is in reset. Reset lengths and their
+effects are given in the interface document.
+
+Test
+----
+
+Every flop is on one of 16 scan chains, stitched by location after global
+placement, with a lockup latch wherever a chain passes from one clock to the
+other. In shift mode both clocks run at 100 MHz with ``scan_en`` and
+``scan_mode`` at 1. The clock gates are ``ICGx*`` cells inferred in
+synthesis from register enables, with ``scan_en`` on their test pin. The
+coarse gates of the generic bank are ``vsd_icg`` instances, whose test input
+is ``scan_mode``, so they stay open through capture as well. At least 90% of
+the flops sit behind a gate. Gate enables are taken from flops, because a
+port input that reached an enable in the same cycle would take the port's
+budget.
+
+Floorplan
+---------
+
+The outline is 2:1 with the north edge long, at a starting utilization of
+54%. With the plan's estimate of 7,000 um² of cells and the macros from the
+kit's LEF (five register files of 8.36 x 33.6 um and two RAMs of 33.25 x
+46.8 um)::
+
+    macros  5 x 8.36 x 33.6  + 2 x 33.25 x 46.8  = 1,404.5 + 3,112.2 = 4,516.7 um²
+    core    (7,000 + 4,516.7) / 0.54             = 21,327 um²
+    height  sqrt(21,327 / 2)                     = 103.3 um
+    width   2 x 103.3                            = 206.5 um
+
+The flow rounds this to whole rows (0.27 um) and sites (0.054 um). The
+outline is fixed from the synthesized area at RTL freeze.
+
+::
+
+      north edge, west to east:   in_ pins            ref_ pins          out_ pins
+    +------------------------------------------------------------------------------+
+    | reg  | ram_lo >| FIFO |< ram_hi | unpacker | ref port | ram0 >| out |< ram1  |
+    | clk  |         |      |         |          |          |       |     |        |
+    | rst  |-----------------------------------------------------------------------|
+    | scan | bit-plane decoder  | hist_a >| loop |< hist_b | lanes                 |
+    |      |                    |         |      |< hist_c |                       |
+    +------------------------------------------------------------------------------+
+      (> and < mark the pin edge of each macro)
+
+Pins
+~~~~
+
+The north edge carries 455 pins on M5 and M7, in the order ``in_`` (130),
+``ref_`` (66) and ``out_`` (259), with data bits ascending from west to
+east. Spread evenly they would be 206.5 / 455 = 0.45 um apart. We place each
+group over its logic instead. The ``out_`` pins lie over ``u_ram0``, the
+output channel and ``u_ram1`` (33.25 + 25 + 33.25 = 91.5 um), so they are
+91.5 / 259 = 0.35 um apart, and alternating between the two layers puts one
+every 0.71 um on each (14 M5 tracks or 11 M7 tracks). The ``in_`` and
+``ref_`` pins share the remaining 115 um, 0.59 um apart. M6 over the block
+buffers carries only ``out_`` nets.
+
+The west edge carries the register port (73), clocks and resets (4) and scan
+(34), 111 pins along 103.3 um, one every 0.93 um on M4 and M6.
+
+Macros
+~~~~~~
+
+Every macro has its signal pins on M4 along its west edge and blocks M1 to
+M4, so each pair is placed to face one shared channel, with one of them
+mirrored (``MY``). No macro is turned by 90 degrees. Every macro has a
+keep-out halo, which comes out of the channel widths below, so the flow sets
+its own in place of the kit's 10 um default.
+
+=========================  ======  =====================================================  ===============
+Instance                   Orient  Place                                                  Pins face
+=========================  ======  =====================================================  ===============
+``u_blk_buf/u_ram0``       MY      flush with the north edge, west of the output channel  output channel
+``u_blk_buf/u_ram1``       R0      north-east corner                                      output channel
+``u_in_fifo/u_ram_lo``     MY      north-west, east of the register column                FIFO channel
+``u_in_fifo/u_ram_hi``     R0      east of the FIFO channel                               FIFO channel
+``u_pos_pred/u_hist_a``    MY      south of the reference port, west of the loop          loop channel
+``u_pos_pred/u_hist_b``    R0      east of the loop channel                               loop channel
+``u_pos_pred/u_hist_c``    R0      stacked with ``u_hist_b``                              loop channel
+=========================  ======  =====================================================  ===============
+
+``u_hist_b`` and ``u_hist_c`` stacked are 67.2 um tall, which leaves
+103.3 - 67.2 = 36 um above them, less the halos, for the reference port.
+
+Channels
+~~~~~~~~
+
+A channel holds the logic that serves its macros. We size it from the plan's
+cell estimate, at the average cell of 7,000 um² / 50,000 = 0.14 um² and the
+starting density of 54%, spread along the macro edge that faces it.
+
+=======  ==========================================  ============  ==============================  ==========
+Channel  Holds                                       Cells (plan)  Arithmetic                      Width, um
+=======  ==========================================  ============  ==============================  ==========
+output   output queue, skid, write arbitration,      4,000         4,000 x 0.14 / 0.54 / 46.8      about 25
+         hold buffers of the block buffers                         = 22.2, plus the halos
+loop     position loop, bypass and row flops,        4,000         4,000 x 0.14 / 0.54 / 67.2      about 16
+         hold buffers of the history macros                        = 15.4
+FIFO     FIFO control, port and prefetch registers   2,000 at      2,000 x 0.14 / 0.54 / 33.6      at most 15
+                                                     most          = 15.4
+=======  ==========================================  ============  ==============================  ==========
+
+The FIFO row uses the whole estimate of the three small units as a bound.
+The lanes sit south of the block buffers, and the bit-plane decoder in the
+south-west under the input buffer and the unpacker. The placed design is
+held to these rules (utilization, halos, pin sides, macro orientation and
+the facing of pin edges, routing layers) by ``scripts/check_floorplan.tcl``
+in CI.
+
+Power grid
+----------
+
+The rails are on M1 and M2 along the cell rows, and the mesh is on M8 and
+M9. The M9 straps are the block's supply pins (``VDD`` and ``VSS``). The
+signal layers M5 to M7 carry power only in the via stacks down to the rails
+and to the macros' M4 supply pins. Static IR drop must stay within 3% per
+rail at SS, that is 0.03 x 630 mV = 18.9 mV, with each two-port macro
+counted at 4 mW and each 64x256 macro at 6 mW. The macros alone draw
+5 x 4 + 2 x 6 = 32 mW, or 32 / 0.63 = 51 mA on each rail. The standard-cell
+current comes from the full-load activity.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) with LVT, the period of 909 ps less 27 ps of setup
+uncertainty leaves 882 ps. With the 5% late derate on the data path, a
+register-to-register path may take 882 / 1.05 = 840 ps before derating,
+less the clock-tree derate on the branches that launch and capture do not
+share. The two hardest paths, from the plan's estimates:
+
+=====================  ==========================================================  =========  =======  =====
+Path                   Parts, ps                                                   Total, ps  Derated  Slack
+=====================  ==========================================================  =========  =======  =====
+position loop          50 clock to Q, 60 bypass select, 90 carry-save, 180         410        431      451
+                       16-bit carry-propagate, 30 setup
+history read           240 macro clock to output (218 derated by 10%), then the    600        618      264
+                       same 360 as the loop
+=====================  ==========================================================  =========  =======  =====
+
+The history read is the one place where a macro output passes more than a
+short mux before a flop. Its figure rests on the typical-only macro view and
+is an estimate. Macro inputs come from flops, and their 50 ps hold (also an
+estimate) is met by hold buffers in the channels.
+
+Every port goes straight into a flop or comes straight from one, placed by
+its pin. Each budget is what the period leaves after uncertainty and the
+outside delay, divided by 1.05:
+
+===============================  ================================  ==========
+Port                             Arithmetic                        Inside, ps
+===============================  ================================  ==========
+``in_`` inputs, ``out_ready``    (909 - 27 - 364) / 1.05           493
+``out_`` outputs, ``in_ready``   (909 - 27 - 364) / 1.05           493
+``ref_`` inputs                  (909 - 27 - 409) / 1.05           450
+``ref_ready``                    (909 - 27 - 409) / 1.05           450
+``reg_`` inputs and outputs      (5,000 - 27 - 2,500) / 1.05       2,355
+``scan_`` in shift mode          (10,000 - 27 - 4,000) / 1.05      5,689
+===============================  ================================  ==========
+
+For an input this covers the input buffer, the wire and the flop's setup,
+and for an output the clock to Q, the buffer and the wire to the pin, which
+drives 2 fF.
+
+Power
+-----
+
+The targets compare standard-cell power on three workloads. Idle must be
+within 15% of full load, and a position-only stream within 35%. The targets
+are stated at the slow corner, so power is read at SS on the routed design
+with extracted parasitics, and TT is reported beside it.
+
+==============  ====================  =======================================================
+Workload        Bench run             Activity
+==============  ====================  =======================================================
+idle            ``test=idle``         clocked, set up, no traffic for about 3,000 cycles
+position-only   ``test=positions``    a position-only table, as in the tiled binning pass
+full load       ``test=full_load``    a position and 13 generic components at widths that
+                                      average about 12 bits, input and output never stalled
+==============  ====================  =======================================================
+
+The power-ratio run reads each workload's activity from its bench run over
+the traffic window (the idle period for idle) and divides. The idle target
+means gating nearly every register and keeping the always-on clock trunk
+short. The position-only target means gating off the lanes and the generic
+bank whenever no generic component is in flight. The per-vertex path (loop,
+history addresses and data with their hold buffers, reference port, row
+assembly) runs every cycle in that workload, and is budgeted at 15% of full
+load from the plan's estimate. Leakage counts fully at idle, so clock gates,
+clock buffers and always-clocked flops stay off SLVT, and SLVT stays within
+32% of the cells. An estimate from the placed netlist with the three
+activities comes before RTL freeze.
+
+Size
+----
+
+The plan's estimate, in placed cells:
+
+===============================================  ======
+Unit                                             Cells
+===============================================  ======
+input buffer, reference port, registers          2,000
+unpacker                                         3,000
+bit-plane decoder                                15,000
+prefix lanes (8)                                 8,000
+position predictor                               4,000
+block buffers, with the macros' hold buffers     4,000
+scan, clock gates, clock tree, repair            14,000
+total                                            50,000
+===============================================  ======
+
+The cell counts of the first synthesis go into ``runs/`` and replace these.
