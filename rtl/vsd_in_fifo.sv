@@ -1,0 +1,175 @@
+// Input buffer for the compressed stream, 128 beats deep.
+// Beats are registered at the port and written into two register-file
+// macros the cycle after, low half and high half. Reads are issued from
+// flops and land in a three-entry queue, so beat_data comes from flops and
+// one beat per cycle moves in and out at the same time. in_ready is
+// computed a cycle ahead and assumes a beat in flight at the port.
+
+module vsd_in_fifo (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [127:0] in_data,
+  output logic         beat_valid,
+  input  logic         beat_ready,
+  output logic [127:0] beat_data,
+  output logic         empty
+);
+
+  // port register
+  logic         ready_q;
+  logic         port_valid;
+  logic [127:0] port_data;
+  logic         accept;
+
+  assign in_ready = ready_q & ~rst;
+  assign accept = in_valid & in_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      port_valid <= 1'b0;
+    else if (accept | port_valid)
+      port_valid <= accept;
+  end
+
+  // The data register loads whenever in_ready is up, so its clock gate
+  // never waits on in_valid from the port.
+  always_ff @(posedge clk) begin
+    if (ready_q)
+      port_data <= in_data;
+  end
+
+  // write side
+  logic [6:0] write_addr;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      write_addr <= '0;
+    else if (port_valid)
+      write_addr <= write_addr + 7'd1;
+  end
+
+  // read side
+  logic         read_en;
+  logic [6:0]   read_addr;
+  logic         read_data_valid;
+  logic [127:0] read_data;
+  logic         issue;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_addr <= '0;
+    else if (read_en)
+      read_addr <= read_addr + 7'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_en <= 1'b0;
+    else if (issue | read_en)
+      read_en <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      read_data_valid <= 1'b0;
+    else if (read_en | read_data_valid)
+      read_data_valid <= read_en;
+  end
+
+  // macros
+  vsd_rf_128x64 u_ram_lo (
+    .clk   (clk),
+    .ren   (read_en),
+    .raddr (read_addr),
+    .rdata (read_data[63:0]),
+    .wen   (port_valid),
+    .waddr (write_addr),
+    .wdata (port_data[63:0]),
+    .wmask ({64{1'b1}})
+  );
+
+  vsd_rf_128x64 u_ram_hi (
+    .clk   (clk),
+    .ren   (read_en),
+    .raddr (read_addr),
+    .rdata (read_data[127:64]),
+    .wen   (port_valid),
+    .waddr (write_addr),
+    .wdata (port_data[127:64]),
+    .wmask ({64{1'b1}})
+  );
+
+  // occupancy
+  // A slot counts from its write until the read samples it.
+  logic [7:0] filled;
+  logic [7:0] filled_next;
+
+  assign filled_next = filled + {7'd0, port_valid} - {7'd0, read_en};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      filled <= '0;
+    else if (port_valid | read_en)
+      filled <= filled_next;
+  end
+
+  // Leave room for a beat accepted this cycle that is not counted yet.
+  always_ff @(posedge clk) begin
+    if (rst)
+      ready_q <= 1'b0;
+    else
+      ready_q <= (filled_next + {7'd0, ready_q}) < 8'd128;
+  end
+
+  // output queue
+  logic [2:0]   queue_valid;
+  logic [127:0] queue_data [3];
+  logic [2:0]   shifted_valid;
+  logic [2:0]   queue_fill;
+  logic         pop;
+  logic [2:0]   outstanding;
+
+  assign pop = queue_valid[0] & beat_ready;
+  assign shifted_valid = pop ? {1'b0, queue_valid[2:1]} : queue_valid;
+  assign queue_fill[0] = read_data_valid & ~shifted_valid[0];
+  assign queue_fill[1] = read_data_valid & shifted_valid[0] & ~shifted_valid[1];
+  assign queue_fill[2] = read_data_valid & shifted_valid[1] & ~shifted_valid[2];
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      queue_valid <= '0;
+    else if (pop | read_data_valid)
+      queue_valid <= shifted_valid | queue_fill;
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_fill[0])
+      queue_data[0] <= read_data;
+    else if (pop & queue_valid[1])
+      queue_data[0] <= queue_data[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_fill[1])
+      queue_data[1] <= read_data;
+    else if (pop & queue_valid[2])
+      queue_data[1] <= queue_data[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_fill[2])
+      queue_data[2] <= read_data;
+  end
+
+  // Queued beats and reads in flight never exceed the three queue slots.
+  assign outstanding = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2])
+                     + 3'(read_en) + 3'(read_data_valid) - 3'(pop);
+  assign issue = (filled_next != 8'd0) & (outstanding < 3'd3);
+
+  assign beat_valid = queue_valid[0];
+  assign beat_data = queue_data[0];
+  assign empty = ~port_valid & (filled == 8'd0) & ~read_data_valid & ~queue_valid[0];
+
+endmodule
