@@ -34,7 +34,7 @@ module vsd (
 );
 
   localparam int LANES = `VSD_LANES;
-  localparam int GEN_DEPTH = 4;
+  localparam int GEN_DEPTH = 8;
 
   // core reset
   logic rst_sync_n;

@@ -1,9 +1,9 @@
-// Bit-plane bank between the unpacker and the lanes and position predictor.
 // Generic components fill a ring of GEN_DEPTH entries one plane group at a
 // time, and a complete entry is read out as rows of LANES zigzag codes.
-// Position components fill one of two halves (planes 0 to 16 of x, y and z),
-// and a complete half leaves one decoded vertex per cycle. Planes that were
-// never written read as zero through a per-entry mask, so no entry is cleared.
+// Position components fill one of two halves with planes 0 to 16 of x, y and
+// z, and a complete half leaves one decoded vertex per cycle. Every plane
+// group of both banks is clocked through its own gate. Planes that were never
+// written read as zero through a mask, so storage is never cleared.
 
 module vsd_bitplane #(
   parameter int LANES = 8,
@@ -201,7 +201,7 @@ module vsd_bitplane #(
     end
   end
 
-  // position halves: groups 0..3 hold planes 0..15, group 4 holds plane 16
+  // position halves, with planes 0..15 in groups 0..3 and plane 16 in group 4
   logic [127:0] half_groups [2][3][4];
   logic [31:0]  half_top [2][3];
   logic [16:0]  half_planes [2][3];
@@ -212,27 +212,32 @@ module vsd_bitplane #(
 
       assign axis_write = position_write & (write_half == 1'(h)) & (pl_axis == 2'(a));
 
-      for (genvar q = 0; q < 4; q++) begin : g_group
-        logic [127:0] group_data;
+      for (genvar q = 0; q < 5; q++) begin : g_group
+        localparam int BITS = (q == 4) ? 32 : 128;
 
-        always_ff @(posedge clk) begin
-          if (axis_write && pl_group == 4'(q) && pl_keep != 4'd0) begin
-            group_data <= pl_word;
-          end
+        logic            group_enable;
+        logic            group_clk;
+        logic [BITS-1:0] group_data;
+
+        assign group_enable = axis_write & (pl_group == 4'(q)) & ((q == 4) ? pl_keep[0] : (pl_keep != 4'd0));
+
+        vsd_icg u_icg (
+          .clk     (clk),
+          .en      (group_enable),
+          .test_en (scan_mode),
+          .gclk    (group_clk)
+        );
+
+        always_ff @(posedge group_clk) begin
+          group_data <= pl_word[BITS-1:0];
         end
 
-        assign half_groups[h][a][q] = group_data;
-      end
-
-      logic [31:0] top_data;
-
-      always_ff @(posedge clk) begin
-        if (axis_write && pl_group == 4'd4 && pl_keep[0]) begin
-          top_data <= pl_word[31:0];
+        if (q == 4) begin : g_top
+          assign half_top[h][a] = group_data;
+        end else begin : g_low
+          assign half_groups[h][a][q] = group_data;
         end
       end
-
-      assign half_top[h][a] = top_data;
 
       always_ff @(posedge clk) begin
         if (axis_write) begin

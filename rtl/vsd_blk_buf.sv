@@ -3,8 +3,8 @@
 // in turn. Position rows and lane rows are written into the block's own
 // buffer, position rows first when both want the port, and a block is
 // released for output once all its rows are in. Released blocks are read
-// row 0 upward into a three-entry output queue whose head drives out_*,
-// and the next block's reads follow the last row without a gap.
+// row 0 upward into the output register and its two-entry skid, and the
+// next block's reads follow the last row without a gap.
 
 module vsd_blk_buf (
   input  logic         clk,
@@ -150,7 +150,8 @@ module vsd_blk_buf (
   end
 
   // drain
-  logic [2:0] queue_valid;
+  logic       head_valid;
+  logic [1:0] skid_count;
   logic       read_cmd;
   logic       read_cmd_sel;
   logic       read_cmd_last;
@@ -162,8 +163,9 @@ module vsd_blk_buf (
   logic       issue;
   logic       issue_last;
 
-  assign pop = out_valid & out_ready;
-  assign room = (3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2]) + 3'(read_cmd) + 3'(read_data_valid)) < 3'd3;
+  // Head, skid and reads in flight never hold more than three beats.
+  assign pop = head_valid & out_ready;
+  assign room = (3'(head_valid) + 3'(skid_count) + 3'(read_cmd) + 3'(read_data_valid)) < 3'd3;
   assign issue = released[drain_sel] & (room | pop);
   assign issue_last = drain_row == last_row[drain_sel];
 
@@ -220,44 +222,49 @@ module vsd_blk_buf (
   end
 
   // macro commands
-  // Every macro pin is driven from these flops. A buffer is either being
-  // filled or being drained, so a read never meets a write on one macro.
+  // Writes go to the macro pins straight from the position and lane output
+  // flops, so a row is in the macro at the end of the cycle that
+  // pw_valid marks, which keeps the position latency at six cycles. Reads
+  // are registered. A buffer is either being filled or being drained, and
+  // a freed buffer takes its first write two cycles after its last read
+  // command, so a read never meets a write on one macro.
   logic         ram_ce [2];
   logic         ram_we [2];
   logic [5:0]   ram_addr [2];
   logic [255:0] ram_wdata;
   logic [255:0] ram_rdata [2];
   logic [1:0]   read_to;
+  logic         read_ce [2];
+  logic [5:0]   read_addr [2];
 
   assign read_to[0] = issue & ~drain_sel;
   assign read_to[1] = issue & drain_sel;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (rst) begin
-        ram_ce[b] <= 1'b0;
-        ram_we[b] <= 1'b0;
-      end
-      else if (ram_ce[b] | write_to[b] | read_to[b]) begin
-        ram_ce[b] <= write_to[b] | read_to[b];
-        ram_we[b] <= write_to[b];
-      end
+      if (rst)
+        read_ce[b] <= 1'b0;
+      else if (read_ce[b] | read_to[b])
+        read_ce[b] <= read_to[b];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      if (write_to[b])
-        ram_addr[b] <= write_row;
-      else if (read_to[b])
-        ram_addr[b] <= drain_row;
+      if (read_to[b])
+        read_addr[b] <= drain_row;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pw_valid | lane_write)
-      ram_wdata <= pw_valid ? pw_data : lr_data;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      ram_ce[b] = write_to[b] | read_ce[b];
+      ram_we[b] = write_to[b];
+      ram_addr[b] = write_to[b] ? write_row : read_addr[b];
+    end
   end
+
+  assign ram_wdata = pw_valid ? pw_data : lr_data;
 
   vsd_sram_64x256 u_ram0 (
     .clk   (clk),
@@ -304,46 +311,73 @@ module vsd_blk_buf (
   end
 
   // output queue
+  // Read data is always written into the skid entry at skid_write, and
+  // straight into the head as well when the skid is empty. Only the head
+  // then depends on out_ready.
   logic [256:0] read_beat;
-  logic [256:0] queue_data [3];
-  logic [2:0]   shifted_valid;
-  logic [2:0]   queue_fill;
+  logic [256:0] head;
+  logic [256:0] skid [2];
+  logic         skid_write;
+  logic         skid_read;
+  logic         head_free;
+  logic         bypass;
+  logic         skid_push;
+  logic         skid_pop;
 
   assign read_beat = {read_data_last, read_data_sel ? ram_rdata[1] : ram_rdata[0]};
-  assign shifted_valid = pop ? {1'b0, queue_valid[2:1]} : queue_valid;
-  assign queue_fill[0] = read_data_valid & ~shifted_valid[0];
-  assign queue_fill[1] = read_data_valid & shifted_valid[0] & ~shifted_valid[1];
-  assign queue_fill[2] = read_data_valid & shifted_valid[1] & ~shifted_valid[2];
+  assign head_free = ~head_valid | pop;
+  assign bypass = read_data_valid & (skid_count == 2'd0) & head_free;
+  assign skid_push = read_data_valid & ~bypass;
+  assign skid_pop = head_free & (skid_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (read_data_valid)
+      skid[skid_write] <= read_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      skid_count <= '0;
+    end
+    else begin
+      if (skid_push)
+        skid_write <= ~skid_write;
+      if (skid_pop)
+        skid_read <= ~skid_read;
+      if (skid_push != skid_pop)
+        skid_count <= skid_push ? skid_count + 2'd1 : skid_count - 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
-      queue_valid <= '0;
-    else if (pop | read_data_valid)
-      queue_valid <= shifted_valid | queue_fill;
+      head_valid <= 1'b0;
+    else if (head_free)
+      head_valid <= skid_pop | bypass;
+  end
+
+  // out_last is reset with out_valid, so it is never unknown.
+  always_ff @(posedge clk) begin
+    if (rst)
+      head[256] <= 1'b0;
+    else if (skid_pop)
+      head[256] <= skid[skid_read][256];
+    else if (bypass)
+      head[256] <= read_beat[256];
   end
 
   always_ff @(posedge clk) begin
-    if (queue_fill[0])
-      queue_data[0] <= read_beat;
-    else if (pop & queue_valid[1])
-      queue_data[0] <= queue_data[1];
+    if (skid_pop)
+      head[255:0] <= skid[skid_read][255:0];
+    else if (bypass)
+      head[255:0] <= read_beat[255:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_fill[1])
-      queue_data[1] <= read_beat;
-    else if (pop & queue_valid[2])
-      queue_data[1] <= queue_data[2];
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_fill[2])
-      queue_data[2] <= read_beat;
-  end
-
-  assign out_valid = queue_valid[0] & ~rst;
-  assign out_last = queue_data[0][256];
-  assign out_data = queue_data[0][255:0];
-  assign empty = (record_count == 3'd0) & ~(|busy) & ~read_cmd & ~read_data_valid & ~queue_valid[0];
+  assign out_valid = head_valid & ~rst;
+  assign out_last = head[256];
+  assign out_data = head[255:0];
+  assign empty = (record_count == 3'd0) & ~(|busy) & ~read_cmd & ~read_data_valid & ~head_valid;
 
 endmodule

@@ -1,9 +1,10 @@
 // Input buffer for the compressed stream, 128 beats deep.
 // Beats are registered at the port and written into two register-file
 // macros the cycle after, low half and high half. Reads are issued from
-// flops and land in a three-entry queue, so beat_data comes from flops and
-// one beat per cycle moves in and out at the same time. in_ready is
-// computed a cycle ahead and assumes a beat in flight at the port.
+// flops and land in an output register with a two-entry skid, so beat_data
+// comes from flops and one beat per cycle moves in and out at once.
+// in_ready is computed a cycle ahead and assumes a beat in flight at the
+// port.
 
 module vsd_in_fifo (
   input  logic         clk,
@@ -123,53 +124,71 @@ module vsd_in_fifo (
       ready_q <= (filled_next + {7'd0, ready_q}) < 8'd128;
   end
 
-  // output queue
-  logic [2:0]   queue_valid;
-  logic [127:0] queue_data [3];
-  logic [2:0]   shifted_valid;
-  logic [2:0]   queue_fill;
+  // output register and skid
+  // Incoming data is always written into the skid entry at skid_write, and
+  // straight into the head as well when the skid is empty, so only the
+  // head depends on beat_ready.
+  logic         head_valid;
+  logic [127:0] head;
+  logic [127:0] skid [2];
+  logic         skid_write;
+  logic         skid_read;
+  logic [1:0]   skid_count;
   logic         pop;
-  logic [2:0]   outstanding;
+  logic         head_free;
+  logic         bypass;
+  logic         skid_push;
+  logic         skid_pop;
 
-  assign pop = queue_valid[0] & beat_ready;
-  assign shifted_valid = pop ? {1'b0, queue_valid[2:1]} : queue_valid;
-  assign queue_fill[0] = read_data_valid & ~shifted_valid[0];
-  assign queue_fill[1] = read_data_valid & shifted_valid[0] & ~shifted_valid[1];
-  assign queue_fill[2] = read_data_valid & shifted_valid[1] & ~shifted_valid[2];
+  assign pop = head_valid & beat_ready;
+  assign head_free = ~head_valid | pop;
+  assign bypass = read_data_valid & (skid_count == 2'd0) & head_free;
+  assign skid_push = read_data_valid & ~bypass;
+  assign skid_pop = head_free & (skid_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (read_data_valid)
+      skid[skid_write] <= read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      skid_count <= '0;
+    end
+    else begin
+      if (skid_push)
+        skid_write <= ~skid_write;
+      if (skid_pop)
+        skid_read <= ~skid_read;
+      if (skid_push != skid_pop)
+        skid_count <= skid_push ? skid_count + 2'd1 : skid_count - 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
-      queue_valid <= '0;
-    else if (pop | read_data_valid)
-      queue_valid <= shifted_valid | queue_fill;
+      head_valid <= 1'b0;
+    else if (head_free)
+      head_valid <= skid_pop | bypass;
   end
 
   always_ff @(posedge clk) begin
-    if (queue_fill[0])
-      queue_data[0] <= read_data;
-    else if (pop & queue_valid[1])
-      queue_data[0] <= queue_data[1];
+    if (skid_pop)
+      head <= skid[skid_read];
+    else if (bypass)
+      head <= read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_fill[1])
-      queue_data[1] <= read_data;
-    else if (pop & queue_valid[2])
-      queue_data[1] <= queue_data[2];
-  end
+  // Head, skid and reads in flight never hold more than three beats.
+  logic [2:0] outstanding;
 
-  always_ff @(posedge clk) begin
-    if (queue_fill[2])
-      queue_data[2] <= read_data;
-  end
-
-  // Queued beats and reads in flight never exceed the three queue slots.
-  assign outstanding = 3'(queue_valid[0]) + 3'(queue_valid[1]) + 3'(queue_valid[2])
-                     + 3'(read_en) + 3'(read_data_valid) - 3'(pop);
+  assign outstanding = 3'(head_valid) + 3'(skid_count) + 3'(read_en) + 3'(read_data_valid) - 3'(pop);
   assign issue = (filled_next != 8'd0) & (outstanding < 3'd3);
 
-  assign beat_valid = queue_valid[0];
-  assign beat_data = queue_data[0];
-  assign empty = ~port_valid & (filled == 8'd0) & ~read_data_valid & ~queue_valid[0];
+  assign beat_valid = head_valid;
+  assign beat_data = head;
+  assign empty = ~port_valid & (filled == 8'd0) & ~read_data_valid & ~head_valid;
 
 endmodule

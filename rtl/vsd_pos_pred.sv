@@ -275,7 +275,26 @@ module vsd_pos_pred (
     assign major2 = (sum1[14:0] & carry1[14:0]) | (sum1[14:0] & r[14:0]) | (carry1[14:0] & r[14:0]);
     assign carry2 = {major2, 1'b0};
 
-    assign position_next[16 * axis +: 16] = sum2 + carry2;
+    // Kogge-Stone carries. The level nets are kept so that synthesis, which
+    // sees no late arrival on the history read data, cannot fold the tree
+    // back into a ripple carry.
+    (* keep *) logic [4:0][15:0] generate_level;
+    (* keep *) logic [3:0][15:0] propagate_level;
+
+    assign generate_level[0] = sum2 & carry2;
+    assign propagate_level[0] = sum2 ^ carry2;
+
+    for (genvar level = 0; level < 4; level++) begin : g_level
+      localparam int SPAN = 1 << level;
+
+      assign generate_level[level + 1] = generate_level[level]
+                                       | (propagate_level[level] & {generate_level[level][15 - SPAN:0], SPAN'(0)});
+      if (level < 3) begin : g_propagate
+        assign propagate_level[level + 1] = propagate_level[level] & {propagate_level[level][15 - SPAN:0], {SPAN{1'b1}}};
+      end
+    end
+
+    assign position_next[16 * axis +: 16] = propagate_level[0] ^ {generate_level[4][14:0], 1'b0};
   end
 
   // position register and recent vertices

@@ -1,9 +1,9 @@
-// Prefix lanes for generic components.
 // Each step brings LANES zigzag codes, which are decoded and summed by a
-// Sklansky prefix adder, one adder level per pipeline stage. The last stage
-// adds the running value of the component to every lane and carries the row
-// total into the running value, the only one-cycle loop. Words leave masked
-// to the component size, and with four lanes two steps fill one 256-bit row.
+// Sklansky prefix adder with one adder level per pipeline stage. Every add is
+// split into 16-bit halves, and the high halves follow one stage behind the low
+// halves with their carries registered in between. The last two stages add the
+// running value of the component, the only one-cycle loop, and with four lanes
+// two steps fill one 256-bit row.
 
 module vsd_prefix #(
   parameter int LANES = 8
@@ -27,43 +27,37 @@ module vsd_prefix #(
 
   localparam int LEVELS = (LANES == 8) ? 3 : 2;
   localparam int ROW_STEPS = 8 / LANES;
+  localparam int HALF_W = 16 * LANES;
 
-  // Kogge-Stone adder, written out so that its depth does not depend on adder mapping
-  function automatic logic [31:0] add32(input logic [31:0] a, input logic [31:0] b);
-    logic [31:0] half_sum;
-    logic [31:0] generate_bits;
-    logic [31:0] propagate_bits;
-    logic [31:0] next_generate;
-    logic [31:0] next_propagate;
-    half_sum = a ^ b;
-    generate_bits = a & b;
-    propagate_bits = half_sum;
-    for (int d = 1; d < 32; d = d * 2) begin
-      for (int i = 0; i < 32; i++) begin
-        if (i >= d) begin
-          next_generate[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-d]);
-          next_propagate[i] = propagate_bits[i] & propagate_bits[i-d];
-        end else begin
-          next_generate[i] = generate_bits[i];
-          next_propagate[i] = propagate_bits[i];
-        end
-      end
-      generate_bits = next_generate;
-      propagate_bits = next_propagate;
-    end
-    return half_sum ^ {generate_bits[30:0], 1'b0};
-  endfunction
-
-  // one Sklansky level: lanes with bit d set add the last lane of the lower half-block
-  function automatic logic [32*LANES-1:0] prefix_level(input logic [32*LANES-1:0] values, input int d);
-    logic [32*LANES-1:0] sums;
-    int source;
+  // Sklansky level d on the low halves, returning {carries, sums}
+  function automatic logic [17*LANES-1:0] low_level(input logic [HALF_W-1:0] values, input int d);
+    logic [HALF_W-1:0] sums;
+    logic [LANES-1:0]  carries;
+    logic [16:0]       total;
+    int                source;
     for (int j = 0; j < LANES; j++) begin
       source = ((j >> (d + 1)) << (d + 1)) + (1 << d) - 1;
       if (((j >> d) & 1) == 1) begin
-        sums[32*j +: 32] = add32(values[32*j +: 32], values[32*source +: 32]);
+        total = {1'b0, values[16*j +: 16]} + {1'b0, values[16*source +: 16]};
       end else begin
-        sums[32*j +: 32] = values[32*j +: 32];
+        total = {1'b0, values[16*j +: 16]};
+      end
+      sums[16*j +: 16] = total[15:0];
+      carries[j] = total[16];
+    end
+    return {carries, sums};
+  endfunction
+
+  // the same level on the high halves, with the carries of the low level
+  function automatic logic [HALF_W-1:0] high_level(input logic [HALF_W-1:0] values, input logic [LANES-1:0] carry_in, input int d);
+    logic [HALF_W-1:0] sums;
+    int                source;
+    for (int j = 0; j < LANES; j++) begin
+      source = ((j >> (d + 1)) << (d + 1)) + (1 << d) - 1;
+      if (((j >> d) & 1) == 1) begin
+        sums[16*j +: 16] = values[16*j +: 16] + values[16*source +: 16] + {15'd0, carry_in[j]};
+      end else begin
+        sums[16*j +: 16] = values[16*j +: 16];
       end
     end
     return sums;
@@ -94,32 +88,37 @@ module vsd_prefix #(
   end
 
   // zigzag decode
-  logic [32*LANES-1:0] residuals;
+  logic [HALF_W-1:0] residual_low;
+  logic [HALF_W-1:0] residual_high;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      residuals[32*j +: 32] = {1'b0, gr_code[32*j+1 +: 31]} ^ {32{gr_code[32*j]}};
+      residual_low[16*j +: 16] = gr_code[32*j+1 +: 16] ^ {16{gr_code[32*j]}};
+      residual_high[16*j +: 16] = {1'b0, gr_code[32*j+17 +: 15]} ^ {16{gr_code[32*j]}};
     end
   end
 
-  // prefix stages
-  logic [32*LANES-1:0] stage_data [LEVELS];
-  logic [LEVELS-1:0]   stage_valid;
-  logic [LEVELS-1:0]   stage_last;
-  logic [LEVELS-1:0]   stage_odd;
-  logic [1:0]          stage_size [LEVELS];
+  // Stage s holds the low halves after level s and the high halves after level s - 1.
+  logic [HALF_W-1:0] low_data [LEVELS];
+  logic [LANES-1:0]  low_carry [LEVELS];
+  logic [HALF_W-1:0] high_data [LEVELS];
+  logic [LEVELS:0]   stage_valid;
+  logic [LEVELS:0]   stage_last;
+  logic [LEVELS:0]   stage_odd;
+  logic [1:0]        stage_size [LEVELS+1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[LEVELS-2:0], gr_valid};
+      stage_valid <= {stage_valid[LEVELS-1:0], gr_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance && gr_valid) begin
-      stage_data[0] <= prefix_level(residuals, 0);
+      {low_carry[0], low_data[0]} <= low_level(residual_low, 0);
+      high_data[0] <= residual_high;
       stage_last[0] <= gr_last;
       stage_odd[0] <= input_odd;
       stage_size[0] <= gr_size;
@@ -129,7 +128,8 @@ module vsd_prefix #(
   for (genvar s = 1; s < LEVELS; s++) begin : g_stage
     always_ff @(posedge clk) begin
       if (advance && stage_valid[s-1]) begin
-        stage_data[s] <= prefix_level(stage_data[s-1], s);
+        {low_carry[s], low_data[s]} <= low_level(low_data[s-1], s);
+        high_data[s] <= high_level(high_data[s-1], low_carry[s-1], s - 1);
         stage_last[s] <= stage_last[s-1];
         stage_odd[s] <= stage_odd[s-1];
         stage_size[s] <= stage_size[s-1];
@@ -137,33 +137,73 @@ module vsd_prefix #(
     end
   end
 
-  // running value of the component
-  logic [31:0]         running;
-  logic [32*LANES-1:0] totals;
-  logic [31:0]         size_mask;
-  logic [32*LANES-1:0] words;
-  logic                last_valid;
+  // low half of the running value and the last high level
+  logic [15:0]         running_low;
+  logic [16:0]         low_totals [LANES];
+  logic [HALF_W-1:0]   low_words;
+  logic [LANES-1:0]    low_carries;
+  logic [15:0]         low_mask;
+  logic                prefix_valid;
+  logic                prefix_last;
 
-  assign last_valid = stage_valid[LEVELS-1];
+  assign prefix_valid = stage_valid[LEVELS-1];
+  assign prefix_last = stage_last[LEVELS-1];
+  assign low_mask = (stage_size[LEVELS-1] == 2'd0) ? 16'h00ff : 16'hffff;
 
   always_comb begin
-    case (stage_size[LEVELS-1])
-      2'd0:    size_mask = 32'h0000_00ff;
-      2'd1:    size_mask = 32'h0000_ffff;
-      default: size_mask = 32'hffff_ffff;
-    endcase
     for (int j = 0; j < LANES; j++) begin
-      totals[32*j +: 32] = add32(running, stage_data[LEVELS-1][32*j +: 32]);
+      low_totals[j] = {1'b0, running_low} + {1'b0, low_data[LEVELS-1][16*j +: 16]};
+      low_words[16*j +: 16] = low_totals[j][15:0] & low_mask;
+      low_carries[j] = low_totals[j][16];
     end
-    words = totals & {LANES{size_mask}};
   end
 
   // Clearing after the last step keeps the first-step select out of the loop.
   always_ff @(posedge clk) begin
     if (rst) begin
-      running <= 32'd0;
-    end else if (advance && last_valid) begin
-      running <= stage_last[LEVELS-1] ? 32'd0 : totals[32*(LANES-1) +: 32];
+      running_low <= 16'd0;
+    end else if (advance && prefix_valid) begin
+      running_low <= prefix_last ? 16'd0 : low_totals[LANES-1][15:0];
+    end
+  end
+
+  logic [HALF_W-1:0] sum_low;
+  logic [LANES-1:0]  sum_carry;
+  logic [HALF_W-1:0] sum_high;
+
+  always_ff @(posedge clk) begin
+    if (advance && prefix_valid) begin
+      sum_low <= low_words;
+      sum_carry <= low_carries;
+      sum_high <= high_level(high_data[LEVELS-1], low_carry[LEVELS-1], LEVELS - 1);
+      stage_last[LEVELS] <= prefix_last;
+      stage_odd[LEVELS] <= stage_odd[LEVELS-1];
+      stage_size[LEVELS] <= stage_size[LEVELS-1];
+    end
+  end
+
+  // high half of the running value
+  logic [15:0]         running_high;
+  logic [15:0]         high_totals [LANES];
+  logic [15:0]         high_mask;
+  logic [32*LANES-1:0] words;
+  logic                sum_valid;
+
+  assign sum_valid = stage_valid[LEVELS];
+  assign high_mask = stage_size[LEVELS][1] ? 16'hffff : 16'h0000;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      high_totals[j] = running_high + sum_high[16*j +: 16] + {15'd0, sum_carry[j]};
+      words[32*j +: 32] = {high_totals[j] & high_mask, sum_low[16*j +: 16]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      running_high <= 16'd0;
+    end else if (advance && sum_valid) begin
+      running_high <= stage_last[LEVELS] ? 16'd0 : high_totals[LANES-1];
     end
   end
 
@@ -172,7 +212,7 @@ module vsd_prefix #(
     if (rst) begin
       lr_valid <= 1'b0;
     end else if (advance) begin
-      lr_valid <= last_valid & (stage_odd[LEVELS-1] | (ROW_STEPS == 1));
+      lr_valid <= sum_valid & (stage_odd[LEVELS] | (ROW_STEPS == 1));
     end
   end
 
@@ -180,7 +220,7 @@ module vsd_prefix #(
 
   if (ROW_STEPS == 1) begin : g_full_row
     always_ff @(posedge clk) begin
-      if (advance && last_valid) begin
+      if (advance && sum_valid) begin
         lr_data <= words;
       end
     end
@@ -190,13 +230,13 @@ module vsd_prefix #(
     logic pending;
 
     always_ff @(posedge clk) begin
-      if (advance && last_valid && !stage_odd[LEVELS-1]) begin
+      if (advance && sum_valid && !stage_odd[LEVELS]) begin
         lr_data[127:0] <= words;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (advance && last_valid && stage_odd[LEVELS-1]) begin
+      if (advance && sum_valid && stage_odd[LEVELS]) begin
         lr_data[255:128] <= words;
       end
     end
@@ -204,8 +244,8 @@ module vsd_prefix #(
     always_ff @(posedge clk) begin
       if (rst) begin
         pending <= 1'b0;
-      end else if (advance && last_valid) begin
-        pending <= ~stage_odd[LEVELS-1];
+      end else if (advance && sum_valid) begin
+        pending <= ~stage_odd[LEVELS];
       end
     end
 

@@ -1,8 +1,8 @@
 // Reference stream port.
-// A beat is registered at the port and moves on into a queue of three
-// entries, the head and a two-entry skid. ref_ready is a flop that is
-// computed a cycle ahead, so the queue keeps room for the beat at the port
-// and one more, and one beat per cycle is sustained.
+// A beat is registered at the port and moves on into an output register
+// with a two-entry skid. ref_ready is a flop computed a cycle ahead, so
+// the skid keeps room for the beat at the port and one more, and one beat
+// per cycle is sustained.
 
 module vsd_ref_port (
   input  logic        clk,
@@ -43,64 +43,82 @@ module vsd_ref_port (
       port_data <= ref_data[25:0];
   end
 
-  // queue
-  logic [2:0]  queue_valid;
-  logic [25:0] queue_data [3];
-  logic [2:0]  shifted_valid;
-  logic [2:0]  queue_fill;
-  logic        pop;
-  logic [1:0]  count_next;
+  // output register and skid
+  // Incoming data is always written into the skid entry at skid_write, and
+  // straight into the head as well when the skid is empty, so only the
+  // head depends on rv_ready.
+  logic         head_valid;
+  logic [25:0] head;
+  logic [25:0] skid [2];
+  logic         skid_write;
+  logic         skid_read;
+  logic [1:0]   skid_count;
+  logic         pop;
+  logic         head_free;
+  logic         bypass;
+  logic         skid_push;
+  logic         skid_pop;
 
-  assign pop = queue_valid[0] & rv_ready;
-  assign shifted_valid = pop ? {1'b0, queue_valid[2:1]} : queue_valid;
-  assign queue_fill[0] = port_valid & ~shifted_valid[0];
-  assign queue_fill[1] = port_valid & shifted_valid[0] & ~shifted_valid[1];
-  assign queue_fill[2] = port_valid & shifted_valid[1] & ~shifted_valid[2];
+  assign pop = head_valid & rv_ready;
+  assign head_free = ~head_valid | pop;
+  assign bypass = port_valid & (skid_count == 2'd0) & head_free;
+  assign skid_push = port_valid & ~bypass;
+  assign skid_pop = head_free & (skid_count != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (port_valid)
+      skid[skid_write] <= port_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
+      skid_count <= '0;
+    end
+    else begin
+      if (skid_push)
+        skid_write <= ~skid_write;
+      if (skid_pop)
+        skid_read <= ~skid_read;
+      if (skid_push != skid_pop)
+        skid_count <= skid_push ? skid_count + 2'd1 : skid_count - 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst)
-      queue_valid <= '0;
-    else if (pop | port_valid)
-      queue_valid <= shifted_valid | queue_fill;
+      head_valid <= 1'b0;
+    else if (head_free)
+      head_valid <= skid_pop | bypass;
   end
 
   always_ff @(posedge clk) begin
-    if (queue_fill[0])
-      queue_data[0] <= port_data;
-    else if (pop & queue_valid[1])
-      queue_data[0] <= queue_data[1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_fill[1])
-      queue_data[1] <= port_data;
-    else if (pop & queue_valid[2])
-      queue_data[1] <= queue_data[2];
-  end
-
-  always_ff @(posedge clk) begin
-    if (queue_fill[2])
-      queue_data[2] <= port_data;
+    if (skid_pop)
+      head <= skid[skid_read];
+    else if (bypass)
+      head <= port_data;
   end
 
   // ready for the next cycle
   // The beat accepted this cycle and the one after must both fit.
-  assign count_next = 2'(queue_fill[0] | shifted_valid[0]) + 2'(queue_fill[1] | shifted_valid[1])
-                    + 2'(queue_fill[2] | shifted_valid[2]);
+  logic [2:0] held_next;
+
+  assign held_next = 3'(head_valid) + 3'(skid_count) + 3'(port_valid) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
     else
-      ready_q <= (3'(count_next) + 3'(ready_q)) < 3'd3;
+      ready_q <= (held_next + 3'(ready_q)) < 3'd3;
   end
 
   // fields
-  assign rv_valid = queue_valid[0];
-  assign rv_da = queue_data[0][7:0];
-  assign rv_db = queue_data[0][15:8];
-  assign rv_dc = queue_data[0][23:16];
-  assign rv_pred = queue_data[0][25:24];
-  assign empty = ~port_valid & ~queue_valid[0];
+  assign rv_valid = head_valid;
+  assign rv_da = head[7:0];
+  assign rv_db = head[15:8];
+  assign rv_dc = head[23:16];
+  assign rv_pred = head[25:24];
+  assign empty = ~port_valid & ~head_valid;
 
 endmodule

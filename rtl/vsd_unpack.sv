@@ -1,9 +1,9 @@
-// Block parser and word aligner for the compressed stream.
+// Word aligner and block parser for the compressed stream.
 // Input beats land in a ring of three slots, and the aligner reads a two-beat
-// window (256 bits) from the slot holding the next word. A header is parsed
-// in one cycle and copies its table; after it, one plane group of up to four
-// words of a single component leaves per cycle. At the end of a block the
-// rest of its last beat is dropped and the next header is read from the next slot.
+// window (256 bits) from the slot that holds the next word. A header is parsed
+// in one cycle and takes a copy of the selected table. After it, one plane
+// group of up to four words of a single component leaves per cycle, and the
+// rest of the block's last beat is dropped.
 
 module vsd_unpack (
   input  logic         clk,
@@ -55,7 +55,7 @@ module vsd_unpack (
     return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
-  // component mask of a table: slots 0..2 are x, y, z when POS is set
+  // component mask of a table, with x, y and z in slots 0..2 when POS is set
   function automatic logic [15:0] component_mask(input logic [47:0] desc, input logic pos);
     logic [15:0] mask;
     for (int s = 0; s < 16; s++) begin
@@ -75,21 +75,13 @@ module vsd_unpack (
     return sizes;
   endfunction
 
-  // header words: ceil((1 + 6n) / 32)
+  // header length ceil((1 + 6n) / 32) words
   function automatic logic [2:0] header_words(input logic [4:0] count);
-    if (count >= 5'd16) begin
-      return 3'd4;
-    end
-    if (count >= 5'd11) begin
-      return 3'd3;
-    end
-    if (count >= 5'd6) begin
-      return 3'd2;
-    end
-    return 3'd1;
+    return 3'd1 + {2'b00, count >= 5'd6} + {2'b00, count >= 5'd11} + {2'b00, count >= 5'd16};
   endfunction
 
-  // beat ring
+  // A third slot lets the next beat land while both window beats are still in
+  // use, so the input keeps up with four words a cycle without a combinational ready.
   logic [127:0] slot_data [3];
   logic [2:0]   slot_valid;
   logic [1:0]   write_slot;
@@ -175,7 +167,7 @@ module vsd_unpack (
   logic [1:0]  cur_axis;
   logic [1:0]  cur_size;
 
-  // next component: lowest slot left in the mask
+  // next component at the lowest slot left
   logic [15:0] pick_source;
   logic [15:0] pick_onehot;
   logic [3:0]  pick_slot;
@@ -218,7 +210,7 @@ module vsd_unpack (
   assign component_next = group_go & group_last & (remaining != 16'd0);
   assign block_done = (group_go & group_last & (remaining == 16'd0)) | (header_go & (select_count == 5'd0));
 
-  // read position after this cycle; a finished block skips its pad words
+  // next read position, skipping the pad words at a block end
   logic [2:0] end_word;
   logic       skip_pad;
   logic [1:0] slot_steps;
@@ -272,7 +264,7 @@ module vsd_unpack (
     end
   end
 
-  // header: table copy, widths, first component
+  // table copy, widths and first component at a header
   always_ff @(posedge clk) begin
     if (header_go) begin
       block_pos <= select_pos;
