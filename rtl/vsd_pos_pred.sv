@@ -399,8 +399,17 @@ module vsd_pos_pred (
     end
   end
 
+  // The check starts with the first reset, since a random start state can
+  // hold watch entries that no vertex made.
+  logic watch_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && watch_valid[5])
+    if (rst)
+      watch_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (watch_armed && !rst && watch_valid[5])
       assert (watch_seen[5] || watch_hit[5]);
   end
 

@@ -112,6 +112,8 @@ module vsd_tb;
   int header_base = 0;
   int reg_done = 0;
   int reg_progress = 0;
+  int busy_reads = 0;
+  logic poll_input = 1'b0;
   logic master_busy = 1'b0;
   logic program_running = 1'b0;
   logic [31:0] reg_random = 32'h1234_5678;
@@ -348,10 +350,10 @@ module vsd_tb;
     end
 
     // output sink
-    out_ready <= !stall_out || out_next_random[7:0] < out_threshold;
+    out_ready <= rise_cycle >= 0 && (!stall_out || out_next_random[7:0] < out_threshold);
 
     // output checker
-    if (out_move) begin
+    if (out_move && rise_cycle >= 0) begin
       if (!check_on || case_id != case_seen) begin
         fail($sformatf("%s: unexpected out beat at cycle %0d: last %0d data %h", test_name, cycle, out_last, out_data));
       end else if (out_index >= out_count) begin
@@ -450,10 +452,10 @@ module vsd_tb;
   end
 
   // Register master
-  // The master samples and drives on the falling edge of cfg_clk. A master in
-  // the register-port reset domain drops its request during that reset and
-  // offers it again in the first cycle after. With hold set, the request stays
-  // up through the reset instead.
+  // Tasks sample and drive on falling edges, because Verilator lets a write
+  // that a task makes on a rising edge reach the clocked logic of that same
+  // edge. The master drops its request during a register-port reset and offers
+  // it again in the first cycle after, unless hold keeps it up throughout.
   task automatic reg_access(input logic write, input logic [5:0] address, input logic [31:0] data,
                             input logic hold, output logic [31:0] read_data);
     int waited;
@@ -634,6 +636,47 @@ module vsd_tb;
     program_running = 1'b0;
   endtask
 
+  // IDLE must stay clear while accepted input still owes out beats. With
+  // poll_input set, it must also stay clear while the source is sending
+  // without gaps or gates.
+  task automatic busy_check(input int epoch, input int owner);
+    logic [31:0] value;
+    logic owed;
+    logic flowing;
+    while (epoch == reset_epoch && owner == case_id && (in_index < in_count || out_index < out_count)) begin
+      owed = in_index == in_count;
+      flowing = poll_input && !stall_in && in_index > 0 && reg_done >= gate_need[block_count - 1];
+      if (owed || flowing) begin
+        reg_read_value(STATUS_ADDR, value);
+        owed = owed && out_index < out_count;
+        flowing = flowing && in_index < in_count;
+        if (epoch == reset_epoch && owner == case_id && (owed || flowing) && value[0] !== 1'b0) begin
+          fail($sformatf("%s/%s: STATUS %h shows IDLE at in beat %0d of %0d, out beat %0d of %0d", test_name, loaded_case,
+                         value, in_index, in_count, out_index, out_count));
+        end
+        busy_reads++;
+      end else begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // Blocks that select a table with no components
+  task automatic load_empty_blocks(input int count);
+    for (int block = 0; block < count; block++) begin
+      in_mem[block] = '0;
+      blk_mem[block] = block;
+      gate_need[block] = 0;
+    end
+    in_count = count;
+    block_count = count;
+    ref_count = 0;
+    out_count = 0;
+    reg_count = 0;
+    final_status = {8'(count), 8'h01};
+    loaded_case = "empty_blocks";
+  endtask
+
   // Case control
   task automatic start_case(input int in_wait, input int ref_wait);
     reg_done = 0;
@@ -646,8 +689,10 @@ module vsd_tb;
     check_on = 1'b1;
     @(negedge clk);
     program_running = 1'b1;
+    busy_reads = 0;
     fork
       run_program(reset_epoch);
+      busy_check(reset_epoch, case_id);
     join_none
   endtask
 
@@ -672,8 +717,8 @@ module vsd_tb;
     @(negedge clk);
   endtask
 
-  // STATUS once the decoder has drained, then the sticky clear
-  task automatic check_status(input logic [15:0] expected, input string what);
+  // STATUS once the decoder has drained
+  task automatic expect_status(input logic [15:0] expected, input string what);
     logic [31:0] value;
     int polls;
     repeat (16) @(posedge clk);
@@ -683,19 +728,33 @@ module vsd_tb;
       polls++;
     end while (value[0] !== 1'b1 && polls < 200);
     if (value !== {16'h0, expected}) begin
-      fail($sformatf("%s: %s, STATUS %h, expected %h", test_name, what, value, expected));
+      fail($sformatf("%s: %s, STATUS %h, expected %h", test_name, what, value, {16'h0, expected}));
     end
+  endtask
+
+  task automatic check_status(input logic [15:0] expected, input string what);
+    expect_status(expected, what);
     reg_write_value(STATUS_ADDR, 32'(ERROR_BITS));
     reg_expect(STATUS_ADDR, {16'h0, expected & ~ERROR_BITS}, {what, " after the sticky clear"});
   endtask
 
-  task automatic finish_case();
+  function automatic logic [15:0] case_status();
     logic [15:0] expected;
-    wait_case();
-    stop_case();
     expected = final_status;
     expected[15:8] = expected[15:8] + 8'(header_base);
-    check_status(expected, {loaded_case, " final STATUS"});
+    return expected;
+  endfunction
+
+  task automatic drain_case();
+    wait_case();
+    stop_case();
+    $display("%s: %0d in beats, %0d ref beats, %0d out beats, %0d register accesses and %0d busy reads", loaded_case,
+             in_index, ref_index, out_index, reg_done, busy_reads);
+  endtask
+
+  task automatic finish_case();
+    drain_case();
+    check_status(case_status(), {loaded_case, " final STATUS"});
     header_base = header_base + block_count;
   endtask
 
@@ -706,8 +765,6 @@ module vsd_tb;
   endtask
 
   // Resets
-  // Sequencer writes land on falling edges, so the bench logic and the dut
-  // see them at the next rising edge.
   task automatic core_reset(input logic zero_beat);
     @(negedge clk);
     zero_beat_request = zero_beat;
@@ -731,14 +788,14 @@ module vsd_tb;
     end
   endtask
 
-  // Write, read back and clear the last descriptor of table B.
+  // Scratch descriptor write and read-back
   task automatic scratch_check(input logic [2:0] value, input string what);
     reg_write_value(SCRATCH_ADDR, 32'(value));
     reg_expect(SCRATCH_ADDR, 32'(value), what);
     reg_write_value(SCRATCH_ADDR, 32'h0);
   endtask
 
-  // Rewrite the last set-up register with its own value and read it back.
+  // Set-up register rewritten with its own value
   task automatic rewrite_check(input string what);
     logic [5:0] address;
     address = SCRATCH_ADDR;
@@ -847,8 +904,19 @@ module vsd_tb;
     @(posedge rst_n);
     scratch_check(3'd6, "access in the first cycle after a core reset");
     abandon_case();
+    for (int address = 0; address < 34; address++) begin
+      reg_expect(6'(address), 32'h0, "table register after a core reset");
+    end
     check_status(16'h0101, "STATUS after a core reset in mid-traffic");
     header_base = 1;
+
+    // A burst of empty blocks keeps the decoder busy without output, and
+    // takes HEADER_COUNT close enough to 256 that the next case wraps it.
+    load_empty_blocks(230);
+    poll_input = 1'b1;
+    start_case(0, 0);
+    finish_case();
+    poll_input = 1'b0;
 
     // register-port reset alone in mid-traffic
     load_case("mixed");
@@ -881,7 +949,15 @@ module vsd_tb;
     check_status(16'h0101, "STATUS after both resets in mid-traffic");
     header_base = 1;
 
-    play("after_reset", 0, 0);
+    // after_reset, then a core reset with error bits set
+    load_case("after_reset");
+    start_case(0, 0);
+    drain_case();
+    expect_status(case_status(), "after_reset final STATUS");
+    core_reset(1'b1);
+    wait_core_ready();
+    header_base = 0;
+    check_status(16'h0101, "STATUS after a core reset with error bits set");
   endtask
 
   // Idle: set-up only, then a long quiet window
