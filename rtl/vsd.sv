@@ -161,7 +161,7 @@ module vsd (
     .pv_ready  (pv_ready),
     .pv_res    (pv_res),
     .pv_last   (pv_last),
-    .scan_mode (scan_mode),
+    .test_en   (scan_en),
     .empty     (bitplane_empty)
   );
 

@@ -31,7 +31,7 @@ module vsd_bitplane #(
   input  logic                  pv_ready,
   output logic [47:0]           pv_res,
   output logic                  pv_last,
-  input  logic                  scan_mode,
+  input  logic                  test_en,
   output logic                  empty
 );
 
@@ -95,7 +95,7 @@ module vsd_bitplane #(
       vsd_icg u_icg (
         .clk     (clk),
         .en      (group_enable),
-        .test_en (scan_mode),
+        .test_en (test_en),
         .gclk    (group_clk)
       );
 
@@ -163,26 +163,45 @@ module vsd_bitplane #(
     end
   end
 
+  // One-hot copy of the read row, since entry and step count together through the ring.
+  localparam int ROWS = GEN_DEPTH * STEPS;
+
+  logic [ROWS-1:0] row_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_select <= ROWS'(1);
+    end else if (row_go) begin
+      row_select <= {row_select[ROWS-2:0], row_select[ROWS-1]};
+    end
+  end
+
   // row of the entry being read
-  logic [127:0]        read_groups [8];
+  logic [32*LANES-1:0] rows [ROWS];
   logic [31:0]         read_planes;
-  logic [32*LANES-1:0] step_rows [STEPS];
   logic [32*LANES-1:0] row_code;
 
-  assign read_groups = entry_groups[read_entry];
-  assign read_planes = entry_planes[read_entry];
-
-  always_comb begin
-    for (int k = 0; k < STEPS; k++) begin
-      for (int j = 0; j < LANES; j++) begin
-        for (int p = 0; p < 32; p++) begin
-          step_rows[k][32*j + p] = read_groups[p / 4][32*(p % 4) + LANES*k + j];
+  for (genvar e = 0; e < GEN_DEPTH; e++) begin : g_row_entry
+    for (genvar k = 0; k < STEPS; k++) begin : g_row_step
+      always_comb begin
+        for (int j = 0; j < LANES; j++) begin
+          for (int p = 0; p < 32; p++) begin
+            rows[STEPS*e + k][32*j + p] = entry_groups[e][p / 4][32*(p % 4) + LANES*k + j];
+          end
         end
       end
     end
   end
 
-  assign row_code = step_rows[read_step] & {LANES{read_planes}};
+  assign read_planes = entry_planes[read_entry];
+
+  always_comb begin
+    row_code = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      row_code = row_code | ({32*LANES{row_select[r]}} & rows[r]);
+    end
+    row_code = row_code & {LANES{read_planes}};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,7 +243,7 @@ module vsd_bitplane #(
         vsd_icg u_icg (
           .clk     (clk),
           .en      (group_enable),
-          .test_en (scan_mode),
+          .test_en (test_en),
           .gclk    (group_clk)
         );
 
@@ -293,22 +312,41 @@ module vsd_bitplane #(
     end
   end
 
-  logic [50:0] vertex_codes [32];
+  // one-hot copy of the read half and vertex
+  logic [63:0] vertex_select;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      vertex_select <= 64'd1;
+    end else if (vertex_go) begin
+      vertex_select <= {vertex_select[62:0], vertex_select[63]};
+    end
+  end
+
+  logic [50:0] vertices [64];
   logic [50:0] vertex_code;
   logic [47:0] vertex_res;
 
-  always_comb begin
-    for (int v = 0; v < 32; v++) begin
-      for (int a = 0; a < 3; a++) begin
-        for (int p = 0; p < 16; p++) begin
-          vertex_codes[v][17*a + p] = half_groups[read_half][a][p / 4][32*(p % 4) + v];
+  for (genvar h = 0; h < 2; h++) begin : g_vertex_half
+    for (genvar v = 0; v < 32; v++) begin : g_vertex
+      always_comb begin
+        for (int a = 0; a < 3; a++) begin
+          for (int p = 0; p < 16; p++) begin
+            vertices[32*h + v][17*a + p] = half_groups[h][a][p / 4][32*(p % 4) + v];
+          end
+          vertices[32*h + v][17*a + 16] = half_top[h][a][v];
         end
-        vertex_codes[v][17*a + 16] = half_top[read_half][a][v];
       end
     end
   end
 
-  assign vertex_code = vertex_codes[read_vertex] & {half_planes[read_half][2], half_planes[read_half][1], half_planes[read_half][0]};
+  always_comb begin
+    vertex_code = '0;
+    for (int i = 0; i < 64; i++) begin
+      vertex_code = vertex_code | ({51{vertex_select[i]}} & vertices[i]);
+    end
+    vertex_code = vertex_code & {half_planes[read_half][2], half_planes[read_half][1], half_planes[read_half][0]};
+  end
 
   // residual from the zigzag code, low 16 bits
   always_comb begin

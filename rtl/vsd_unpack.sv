@@ -75,6 +75,21 @@ module vsd_unpack (
     return sizes;
   endfunction
 
+  // lowest component of a mask, returned as {rest of the mask, axis, size code, position}
+  function automatic logic [20:0] first_component(input logic [15:0] mask, input logic [31:0] sizes, input logic pos);
+    logic [15:0] onehot;
+    logic [1:0]  axis;
+    logic [1:0]  size;
+    onehot = mask & (~mask + 16'd1);
+    axis = 2'd0;
+    size = 2'd0;
+    for (int s = 0; s < 16; s++) begin
+      axis = axis | (onehot[s] ? 2'(s) : 2'd0);
+      size = size | (onehot[s] ? sizes[2*s +: 2] : 2'd0);
+    end
+    return {mask & ~onehot, axis, size, pos & (|onehot[2:0])};
+  endfunction
+
   // header length ceil((1 + 6n) / 32) words
   function automatic logic [2:0] header_words(input logic [4:0] count);
     return 3'd1 + {2'b00, count >= 5'd6} + {2'b00, count >= 5'd11} + {2'b00, count >= 5'd16};
@@ -140,7 +155,6 @@ module vsd_unpack (
   assign words_b = header_words(count_b);
 
   logic        select_b;
-  logic [15:0] select_mask;
   logic [31:0] select_sizes;
   logic        select_pos;
   logic [4:0]  select_count;
@@ -148,7 +162,6 @@ module vsd_unpack (
   logic [4:0]  select_generic;
 
   assign select_b = current_beat[0];
-  assign select_mask = select_b ? mask_b : mask_a;
   assign select_sizes = select_b ? size_codes(tab_desc_b) : size_codes(tab_desc_a);
   assign select_pos = select_b ? tab_pos_b : tab_pos_a;
   assign select_count = select_b ? count_b : count_a;
@@ -167,27 +180,21 @@ module vsd_unpack (
   logic [1:0]  cur_axis;
   logic [1:0]  cur_size;
 
-  // next component at the lowest slot left
-  logic [15:0] pick_source;
-  logic [15:0] pick_onehot;
-  logic [3:0]  pick_slot;
-  logic [31:0] pick_sizes;
+  // next component at the lowest slot left, with the table select applied last
+  logic [20:0] pick_block;
+  logic [20:0] pick_a;
+  logic [20:0] pick_b;
+  logic [20:0] pick;
+  logic [15:0] pick_rest;
+  logic [1:0]  pick_axis;
   logic [1:0]  pick_size;
   logic        pick_pos;
 
-  assign pick_source = in_block ? remaining : select_mask;
-  assign pick_onehot = pick_source & (~pick_source + 16'd1);
-  assign pick_sizes = in_block ? block_sizes : select_sizes;
-  assign pick_pos = (in_block ? block_pos : select_pos) & (|pick_onehot[2:0]);
-
-  always_comb begin
-    pick_slot = 4'd0;
-    pick_size = 2'd0;
-    for (int s = 0; s < 16; s++) begin
-      pick_slot = pick_slot | (pick_onehot[s] ? 4'(s) : 4'd0);
-      pick_size = pick_size | (pick_onehot[s] ? pick_sizes[2*s +: 2] : 2'd0);
-    end
-  end
+  assign pick_block = first_component(remaining, block_sizes, block_pos);
+  assign pick_a = first_component(mask_a, size_codes(tab_desc_a), tab_pos_a);
+  assign pick_b = first_component(mask_b, size_codes(tab_desc_b), tab_pos_b);
+  assign pick = in_block ? pick_block : (select_b ? pick_b : pick_a);
+  assign {pick_rest, pick_axis, pick_size, pick_pos} = pick;
 
   // group of the current component
   logic [2:0] group_take;
@@ -274,9 +281,9 @@ module vsd_unpack (
 
   always_ff @(posedge clk) begin
     if (header_go || component_next) begin
-      remaining <= pick_source & ~pick_onehot;
+      remaining <= pick_rest;
       cur_pos <= pick_pos;
-      cur_axis <= pick_slot[1:0];
+      cur_axis <= pick_axis;
       cur_size <= pick_size;
     end
   end
