@@ -1,0 +1,52 @@
+# Shymkent-VSD, level vsd: sign-off configuration of the implementation
+include = "signoff/vsd.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/vsd/base/1_synth.v"
+odb = "build/flow/results/asap7/vsd/base/6_final.odb"
+gds = "build/flow/results/asap7/vsd/base/6_final.gds"
+
+# kit macros with the project's own simulation models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/vsd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsd_shift.sdc"]
+
+# port drivers and loads, as doc/interface.rst states them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0
+
+# In shift mode the functional ports keep their budgets of the functional mode, or tighter.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so the RTL and the synthesized netlist have the scan ports unconnected"
+
+# power at the slow corner on the full-load workload
+[power]
+mode = "func"
+workload = "test=full_load"
