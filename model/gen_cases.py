@@ -119,6 +119,16 @@ def walk(rng, size, spread, start=None):
     return values
 
 
+def running_values(codes):
+    """32-bit values whose residuals have exactly these zigzag codes."""
+    value = 0
+    values = []
+    for code in codes:
+        value = (value + ((code >> 1) ^ -(code & 1))) & 0xFFFFFFFF
+        values.append(value)
+    return values
+
+
 # register programs
 
 def setup(*tables):
@@ -302,7 +312,24 @@ def mixed():
             elif axis == 3:
                 widths[rng.randrange(3)] = 32
         encoder.block(select, table, positions, refs, generics, widths=widths, alias=True)
-    return encoder, setup(table_a, table_b)
+
+    # dense 32-bit run, after B is rewritten behind its last block
+    last_b = max(index for index, block in enumerate(encoder.blocks) if block.select == 1)
+    table_dense = Table.make(False, {slot: (S32, 3)[slot % 2] for slot in range(16)})
+    program = setup(table_a, table_b) + rewrite(table_b, table_dense, 1, last_b + 1, len(encoder.blocks))
+    full_width = {k: 32 for k in range(16)}
+
+    # Components 8 to 15 of the first block repeat the codes of 0 to 7 inverted. A block
+    # fills the generic ring twice over, so every bit of every entry is written both ways
+    # whichever entry the block starts on.
+    codes = [[rng.getrandbits(32) for _ in range(VERTICES)] for _ in range(8)]
+    codes += [[code ^ 0xFFFFFFFF for code in component] for component in codes]
+    encoder.block(1, table_dense, None, None, [running_values(component) for component in codes],
+                  widths=full_width)
+
+    generics = [[rng.getrandbits(32) for _ in range(VERTICES)] for _ in range(16)]
+    encoder.block(1, table_dense, None, None, generics, widths=full_width)
+    return encoder, program
 
 
 def registers():
