@@ -64,7 +64,7 @@ measured from those pins, so they include the block's insertion delay. Port budg
 mean arrival of the clock at the block's port registers. Outside the block an
 input may take 364 ps on ``in_`` and ``out_ready``, 409 ps on ``ref_``,
 and 2.5 ns on the register port, and the outputs allow the same. Each input
-is assumed to be driven by a ``BUFx2_ASAP7_75t_R`` and each output to drive
+is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and each output to drive
 2 fF.
 
 Both resets are asynchronous, active low, and synchronized inside. The

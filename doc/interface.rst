@@ -19,7 +19,7 @@ Ports
 Budgets are the maximum input or output delay outside the block, counted
 from the mean arrival of the port's clock at the block's registers. The
 minimum delay is 0 on every port. For timing, every input (the clocks
-included) is driven by a ``BUFx2_ASAP7_75t_R`` cell and every output drives
+included) is driven by a ``BUFx2_ASAP7_75t_L`` cell and every output drives
 2 fF.
 
 =============  ====  =====  ========  ==========  ===================================================

@@ -1,0 +1,66 @@
+# OpenROAD-flow-scripts settings for vsd on ASAP7
+
+VSD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+# Design
+export DESIGN_NAME = vsd
+export DESIGN_NICKNAME = vsd
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(sort $(wildcard $(VSD_ROOT)/rtl/*.sv))
+export VERILOG_INCLUDE_DIRS ?= $(VSD_ROOT)/rtl
+export SDC_FILE = $(VSD_ROOT)/constraints/vsd_func.sdc
+export VSD_SCAN_FREE = 1
+
+# Macros
+# The kit gives these macros a typical view only, so both corners read the same file.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = vsd_icg
+export SYNTH_SCRIPT = $(VSD_ROOT)/flow/synth.tcl
+export SYNTH_ARGS = -noabc
+export SYNTH_MEMORY_MAX_BITS = 16384
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export VSD_ICG_MAP = $(VSD_ROOT)/flow/vsd_icg_map.v
+export VSD_ICG_CELL = ICGx1_ASAP7_75t_L
+export VSD_ICG_MIN_FLOPS = 4
+export VSD_SYNTH_DONT_USE = *_ASAP7_75t_SL
+
+# Floorplan
+export VSD_CORE_UTILIZATION = 54
+export VSD_CORE_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(VSD_ROOT)/flow/outline.tcl
+export FOOTPRINT_TCL = $(VSD_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(VSD_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACE_HALO = 1.5 1.5
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export TAPCELL_TCL = $(VSD_ROOT)/flow/tapcell.tcl
+export PDN_TCL = $(VSD_ROOT)/flow/pdn.tcl
+
+# Placement
+# Port buffers and repair cells come without supply connections, so each stage connects them.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
+export POST_RESIZE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,79 @@
+# Implementation flow targets, included by the project Makefile
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+NUM_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(FLOW_VARIANT)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+# The platform overwrites DONT_USE_CELLS from the design's configuration, so it goes on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7*
+
+ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
+
+# Stage inputs
+FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/rtl/*.svh))
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_ROOT)/flow/config.mk \
+  $(FLOW_ROOT)/flow/synth.tcl $(FLOW_ROOT)/flow/vsd_icg_map.v
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,outline.tcl floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+GPL_INPUTS =
+PLACE_INPUTS =
+
+# Stage hashes
+# ORFS decides by file dates, which a fresh checkout resets. Each stage keeps a hash of its inputs
+# and of the stage before it in a stamp file, and ORFS is only called, through its do- targets,
+# when that hash has changed or the stage's database is missing.
+flow_hash = $(shell (echo '$(1) $(FLOW_DONT_USE) $(FLOW_ARGS)'; cat $(2) /dev/null) | sha256sum | cut -c1-32)
+SYNTH_HASH := $(call flow_hash,synth $(FLOW_RTL),$(SYNTH_INPUTS))
+FLOORPLAN_HASH := $(call flow_hash,floorplan $(SYNTH_HASH),$(FLOORPLAN_INPUTS))
+GPL_HASH := $(call flow_hash,gpl $(FLOORPLAN_HASH),$(GPL_INPUTS))
+PLACE_HASH := $(call flow_hash,place $(GPL_HASH),$(PLACE_INPUTS))
+
+# $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@if [ -f $(FLOW_RESULTS)/$(3) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]; then \
+	  echo "flow: $(1) is up to date ($(FLOW_RESULTS)/$(3))"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  echo "flow: running $(1)" && \
+	  $(ORFS) $(4) && \
+	  test -f $(FLOW_RESULTS)/$(3) && \
+	  echo "$(2)" > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
+PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
+FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan gpl place clean-flow gpl-check floorplan-check
+
+synth:
+	$(call flow_stage,synth,$(SYNTH_HASH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_HASH),2_floorplan.odb,do-floorplan)
+
+gpl: floorplan
+	$(call flow_stage,gpl,$(GPL_HASH),3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: gpl
+	$(call flow_stage,place,$(PLACE_HASH),3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+gpl-check: gpl
+	VSD_ODB=$(GPL_ODB) VSD_SDC=$(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_gpl.tcl
+	VSD_ODB=$(GPL_ODB) VSD_SDC=$(FLOW_ROOT)/constraints/vsd_shift.sdc $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_gpl.tcl
+
+# The detailed placement when it is current, else the global one
+floorplan-check: gpl
+	VSD_ODB=$$(if [ "$$(cat $(FLOW_STAMPS)/place 2>/dev/null)" = "$(PLACE_HASH)" ]; then echo $(PLACE_ODB); else echo $(GPL_ODB); fi) \
+	  $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
