@@ -144,5 +144,10 @@ it.
        run dry for about 11 cycles a block. The block also needs 64 unpacker
        cycles for its 60 output beats.
      - medium
-     - open until ``test=wide`` is measured
-     - ``test=wide``
+     - The generic bank is eight components deep, which covers 25 cycles of
+       header and position planes. ``test=wide`` rose from 0.817 to 0.940
+       words per lane cycle. Still open: the unpacker sends planes of one
+       component per group, so this block needs 64 unpacker cycles for 60
+       beats and cannot exceed 0.9375 until a group can carry the end of one
+       component and the start of the next.
+     - ``test=wide`` (figure ``bench_wide_words_per_lane_cycle``)

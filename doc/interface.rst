@@ -277,9 +277,10 @@ output beats then leaves at one beat per cycle when three conditions hold:
 * Its unpacker cycles, ``U = 1 + sum of max(1, ceil(w/4))`` over its
   components, are at most ``B``. The unpacker takes the header in one cycle
   and then at most four plane words of one component per cycle.
-* The header and position planes of the next block take at most 16 unpacker
-  cycles. The generic bank holds four components, which is 16 cycles of lane
-  work, and it must keep the lanes busy while these pass.
+* The header and position planes of the next block take at most 32 unpacker
+  cycles. The generic bank holds eight components, which is 32 cycles of lane
+  work, and it must keep the lanes busy while these pass. Any position width
+  up to 32 (25 cycles) meets this.
 * A block with positions has at least 32 beats, because its 32 vertices take
   32 cycles in the position loop.
 
@@ -296,14 +297,15 @@ first to the last output beat of the run. On the full-load workload (a
 position and 13 generic components at widths that average about 12 bits) it
 must be at least 0.95. That workload meets the conditions, with about
 ``1 + 16*3 = 49`` unpacker cycles for 60 beats and ``1 + 3*3 = 10`` cycles of
-header and position planes against the bank's 16. On a position-only stream
+header and position planes against the bank's 32. On a position-only stream
 the decoder must take at least 0.95 position vertices per cycle, counted over
 the same window.
 
 A block with 32-bit positions and 13 generic components of width 10 falls
-outside the conditions, with ``1 + 3*8 + 13*3 = 64`` unpacker cycles for 60
-beats and ``1 + 24 = 25`` cycles of header and position planes. Its rate is
-measured by the bench run ``test=wide`` and recorded in ``runs/``.
+outside the first condition, with ``1 + 3*8 + 13*3 = 64`` unpacker cycles for
+60 beats, although it carries only 230 words (3.83 a beat). Such a stream is
+bound by the unpacker at 60/64 of full rate. The bench run ``test=wide``
+measures it (runs/r01_trial_netlist.rst gives the figure).
 
 Registers
 ---------

@@ -87,19 +87,21 @@ written again as the row fills, so no vertex waits longer. An assertion in
 Bit-plane decoder
 ~~~~~~~~~~~~~~~~~
 
-The generic bank is a ring of ``GEN_DEPTH = 4`` entries, each holding the 32
+The generic bank is a ring of ``GEN_DEPTH = 8`` entries, each holding the 32
 codes of one component (32 x 32 bits) and its size. The position bank has
 two halves, each holding 32 vertices of three axes at 17 bits (planes 0 to
-16, which are all that a 16-bit position needs). That is 4,096 flops for the
+16, which are all that a 16-bit position needs). That is 8,192 flops for the
 generic bank and 3,264 for the position bank.
 
 The depth follows from the gap between blocks. After the last generic
 component of one block, the unpacker must pass the next header and its
 position planes before it reaches a generic component again. That is
-``1 + 3*max(1, ceil(wp/4))`` cycles for position width ``wp``. Four stored
-components give the lanes 16 cycles of work at ``LANES = 8``, so the gap is
-covered up to ``wp = 20``. The full-load workload's positions, at about 12
-bits, need 10 cycles. The position bank is double-buffered, so the next
+``1 + 3*max(1, ceil(wp/4))`` cycles for position width ``wp``. Eight stored
+components give the lanes 32 cycles of work at ``LANES = 8``, so the gap is
+covered for every position width up to 32 (25 cycles). The full-load
+workload's positions, at about 12 bits, need 10 cycles. A bank of four,
+which covers only ``wp = 20``, left the lanes dry for about 11 cycles a
+block on 32-bit positions (runs/r01_trial_netlist.rst). The position bank is double-buffered, so the next
 block's position planes load while the loop works through the current one.
 The generic bank entries are gated off with ``vsd_icg`` when no generic
 component is in flight.
@@ -182,8 +184,8 @@ placement, with a lockup latch wherever a chain passes from one clock to the
 other. In shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1. The clock gates are ``ICGx*`` cells inferred in
 synthesis from register enables, with ``scan_en`` on their test pin. The
-coarse gates of the generic bank are ``vsd_icg`` instances, whose test input
-is ``scan_mode``, so they stay open through capture as well. At least 90% of
+coarse gates of the two banks are ``vsd_icg`` instances, one for each plane
+group of each entry, with ``scan_en`` on their test input too. At least 90% of
 the flops sit behind a gate. Gate enables are taken from flops, because a
 port input that reached an enable in the same cycle would take the port's
 budget.

@@ -50,3 +50,8 @@ reason = "the chains are stitched by location after global placement, so the RTL
 [power]
 mode = "func"
 workload = "test=full_load"
+
+# the rate that doc/interface.rst states for the second review's block
+[[goal]]
+figure = "bench_wide_words_per_lane_cycle"
+min = 0.95
