@@ -384,4 +384,28 @@ scan, clock gates, clock tree, repair            14,000
 total                                            50,000
 ===============================================  ======
 
-The cell counts of the first synthesis go into ``runs/`` and replace these.
+Synthesis counts, with each macro as one cell (runs/r01_trial_netlist.rst):
+
+===============================================  ============  ============
+Unit                                             first         current
+                                                 synthesis     RTL
+===============================================  ============  ============
+bit-plane decoder                                24,538        23,562
+prefix lanes (8)                                 6,966         6,273
+block buffers                                    4,884         3,855
+unpacker                                         3,514         3,572
+position predictor                               2,914         3,355
+input buffer                                     1,659         1,537
+registers                                        977           975
+reference port                                   363           331
+total                                            45,856        43,505
+===============================================  ============  ============
+
+The first synthesis had a generic bank four components deep. The current
+RTL has eight, and reads the banks through one-hot AND-OR selects, which
+took the bit-plane decoder down from 38,378 cells at the same depth. The
+current RTL places 43,689 cells before the clock tree, and the same RTL with
+``LANES`` = 4 synthesizes 3,103 cells fewer, so eight lanes come nearer the
+planned 50,000 and are used. That count holds no clock tree or hold buffers
+yet, which the plan's last row covers. The design is not padded to reach the
+estimate.
