@@ -75,6 +75,22 @@ module vsd_bitplane #(
   assign generic_write = pl_valid & pl_ready & ~pl_pos;
   assign position_write = pl_valid & pl_ready & pl_pos;
 
+  // plane buses
+  // Each plane group of each bank gets its own copy of the plane word,
+  // forced to zero unless that group is written. Without this every plane
+  // word toggles the D pins of all 11,456 bank flops, and a position-only
+  // stream pays for the idle generic bank.
+  logic [127:0] generic_word [8];
+  logic [127:0] position_word [5];
+
+  for (genvar q = 0; q < 8; q++) begin : g_generic_word
+    assign generic_word[q] = pl_word & {128{generic_write & (pl_group == 4'(q))}};
+  end
+
+  for (genvar q = 0; q < 5; q++) begin : g_position_word
+    assign position_word[q] = pl_word & {128{position_write & (pl_group == 4'(q))}};
+  end
+
   // generic entries
   logic [127:0] entry_groups [GEN_DEPTH][8];
   logic [31:0]  entry_planes [GEN_DEPTH];
@@ -100,7 +116,7 @@ module vsd_bitplane #(
       );
 
       always_ff @(posedge group_clk) begin
-        group_data <= pl_word;
+        group_data <= generic_word[q];
       end
 
       assign entry_groups[e][q] = group_data;
@@ -248,7 +264,7 @@ module vsd_bitplane #(
         );
 
         always_ff @(posedge group_clk) begin
-          group_data <= pl_word[BITS-1:0];
+          group_data <= position_word[q][BITS-1:0];
         end
 
         if (q == 4) begin : g_top

@@ -35,10 +35,12 @@ module vsd_in_fifo (
   end
 
   // The data register loads whenever in_ready is up, so its clock gate
-  // never waits on in_valid from the port.
+  // never waits on in_valid from the port. The data is forced to zero
+  // without in_valid, so an idle source that leaves noise on in_data does not
+  // toggle it.
   always_ff @(posedge clk) begin
     if (ready_q)
-      port_data <= in_data;
+      port_data <= in_data & {128{in_valid}};
   end
 
   // write side

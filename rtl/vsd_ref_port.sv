@@ -38,9 +38,10 @@ module vsd_ref_port (
       port_valid <= accept;
   end
 
+  // zero without ref_valid, as in the input buffer
   always_ff @(posedge clk) begin
     if (ready_q)
-      port_data <= ref_data[25:0];
+      port_data <= ref_data[25:0] & {26{ref_valid}};
   end
 
   // output register and skid
