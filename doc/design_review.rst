@@ -151,3 +151,34 @@ it.
        beats and cannot exceed 0.9375 until a group can carry the end of one
        component and the start of the next.
      - ``test=wide`` (figure ``bench_wide_words_per_lane_cycle``)
+
+Implementation found two more faults in the design as first written. Both
+changed how a unit is built, not the interface, and each was checked
+against the plan in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The block buffer registered every macro input, so a row reached the
+       macro one cycle after the position predictor offered it. The first
+       vertex of a row then took seven cycles, the same fault as review
+       finding 5 in another place.
+     - medium
+     - Write pins come from the position and lane output flops through the
+       arbiter's mux, and only reads are registered. A freed buffer takes
+       its first write two cycles after its last read command, so a read
+       and a write never meet on one macro.
+     - latency assertion in ``vsd_pos_pred``, in every bench run
+   * - Every plane word toggled the D pins of all 11,456 bank flops, so a
+       position-only stream paid for the idle generic bank (1.06 mW of
+       7.94 mW at SS on the r02 placement).
+     - medium
+     - Each plane group of each bank gets its own copy of the plane word,
+       zero unless that group is written, and the port data registers load
+       zero while their valid is low.
+     - power-ratio run
