@@ -24,7 +24,7 @@ cases-check:
 
 # bench and mutants on the RTL
 function:
-	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 lanes4:
 	scripts/sim_lanes4.sh

@@ -13,13 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test controls
 # Scan is held off in this mode. The implementation flow sets VSD_SCAN_FREE to leave both
-# controls free, so that the shift paths get hold repair from this same file, and then times
-# them from the core clock so that the clock gates' test pins are constrained too.
-if {![info exists ::env(VSD_SCAN_FREE)] || !$::env(VSD_SCAN_FREE)} {
+# controls free, so that the shift paths get hold repair from this same file. They are then
+# timed below from the core clock, so that the clock gates' test pins are constrained too.
+set scan_free [expr {[info exists ::env(VSD_SCAN_FREE)] && $::env(VSD_SCAN_FREE)}]
+if {!$scan_free} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
-} else {
-  set_input_delay -clock clk 0 [get_ports {scan_en scan_mode}]
 }
 
 # Drivers and loads
@@ -61,6 +60,11 @@ set_input_delay {*}$core -max 364 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 364 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# A free scan enable changes at the registers' mean clock arrival. Taken at the ideal edge, it
+# would miss hold at every SE pin by the tree's insertion delay once the tree is built.
+if {$scan_free} {
+  set_input_delay {*}$core 0 [get_ports {scan_en scan_mode}]
+}
 
 # Register port
 set config [at_mean_arrival cfg_clk]

@@ -53,8 +53,9 @@ export PDN_TCL = $(VSD_ROOT)/flow/pdn.tcl
 
 # Placement
 # Port buffers and repair cells come without supply connections, so each stage connects them.
+# The scan chains are stitched once the flops have their places.
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(VSD_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
@@ -64,3 +65,24 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# Repair waits for the POST_CTS hook, which reads the constraints again once the tree exists.
+export PRE_CTS_TCL = $(VSD_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(VSD_ROOT)/flow/cts_post.tcl
+export VSD_FUNC_SDC = $(VSD_ROOT)/constraints/vsd_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
+# The macros' 50 ps input hold is in their view, so the margin covers only the step from
+# placement estimates to extracted wires at the fast corner. Global route repairs hold again
+# with the same margin.
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# ASAP7 has no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(VSD_ROOT)/flow/final_pre.tcl

@@ -17,22 +17,34 @@ ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
 # Stage inputs
+# Each stage hashes the flow configuration up to the section of the next stage, so that a
+# clock-tree or routing setting reruns only the stages from there on.
+FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
+config_before = $(shell awk '/^# $(1)$$/ { exit } { print }' $(FLOW_CONFIG) | sha256sum | cut -c1-32)
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv $(FLOW_ROOT)/rtl/*.svh))
-SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_ROOT)/flow/config.mk \
+SYNTH_INPUTS = $(FLOW_RTL) $(FLOW_ROOT)/constraints/vsd_func.sdc \
   $(FLOW_ROOT)/flow/synth.tcl $(FLOW_ROOT)/flow/vsd_icg_map.v
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,outline.tcl floorplan.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
-GPL_INPUTS =
-PLACE_INPUTS =
+GPL_INPUTS = $(FLOW_ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS = $(FLOW_ROOT)/flow/supply_connect.tcl
+CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
+GRT_INPUTS =
+ROUTE_INPUTS =
+FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Stage hashes
 # ORFS decides by file dates, which a fresh checkout resets. Each stage keeps a hash of its inputs
 # and of the stage before it in a stamp file, and ORFS is only called, through its do- targets,
 # when that hash has changed or the stage's database is missing.
 flow_hash = $(shell (echo '$(1) $(FLOW_DONT_USE) $(FLOW_ARGS)'; cat $(2) /dev/null) | sha256sum | cut -c1-32)
-SYNTH_HASH := $(call flow_hash,synth $(FLOW_RTL),$(SYNTH_INPUTS))
-FLOORPLAN_HASH := $(call flow_hash,floorplan $(SYNTH_HASH),$(FLOORPLAN_INPUTS))
+SYNTH_HASH := $(call flow_hash,synth $(FLOW_RTL) $(call config_before,Floorplan),$(SYNTH_INPUTS))
+FLOORPLAN_HASH := $(call flow_hash,floorplan $(SYNTH_HASH) $(call config_before,Clock tree),$(FLOORPLAN_INPUTS))
 GPL_HASH := $(call flow_hash,gpl $(FLOORPLAN_HASH),$(GPL_INPUTS))
 PLACE_HASH := $(call flow_hash,place $(GPL_HASH),$(PLACE_INPUTS))
+CTS_HASH := $(call flow_hash,cts $(PLACE_HASH) $(call config_before,Global route),$(CTS_INPUTS))
+GRT_HASH := $(call flow_hash,grt $(CTS_HASH) $(call config_before,Final report),$(GRT_INPUTS))
+ROUTE_HASH := $(call flow_hash,route $(GRT_HASH),$(ROUTE_INPUTS))
+FINAL_HASH := $(call flow_hash,final $(ROUTE_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
 
 # $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets
 define flow_stage
@@ -52,7 +64,7 @@ GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan gpl place clean-flow gpl-check floorplan-check
+.PHONY: synth floorplan gpl place cts grt route final clean-flow gpl-check floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_HASH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -65,6 +77,18 @@ gpl: floorplan
 
 place: gpl
 	$(call flow_stage,place,$(PLACE_HASH),3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: place
+	$(call flow_stage,cts,$(CTS_HASH),4_cts.odb,do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call flow_stage,grt,$(GRT_HASH),5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,$(ROUTE_HASH),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 gpl-check: gpl
 	VSD_ODB=$(GPL_ODB) VSD_SDC=$(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_gpl.tcl

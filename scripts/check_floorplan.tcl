@@ -368,13 +368,36 @@ proc driving_port {net} {
   return ""
 }
 
+# A lockup latch takes a scan flop's QN and feeds only scan inputs.
+proc lockup_latch {inst} {
+  set from_flop 0
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if { [$iterm isOutputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]] } {
+      set from_flop 1
+    }
+  }
+  set net [[$inst findITerm Q] getNet]
+  if { !$from_flop || $net eq "NULL" } {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ni {SI A} } {
+      return 0
+    }
+  }
+  return 1
+}
+
 evaluate scan_flops {
   set plain {}
+  set lockups 0
   set off_enable 0
   set flops 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if { [regexp {^(DFF|DHL|DLL)} $master] } {
+    if { [string match DLL* $master] && [lockup_latch $inst] } {
+      incr lockups
+    } elseif { [regexp {^(DFF|DHL|DLL)} $master] } {
       lappend plain [$inst getName]
     } elseif { [string match SDF* $master] } {
       incr flops
@@ -394,7 +417,7 @@ evaluate scan_flops {
     }
   }
   rule scan_flops [expr {![llength $plain] && !$off_enable && !$gates_off && $flops > 0}] \
-    "$flops scan flops ([llength $plain] plain, $off_enable off scan_en), $gates clock gates ($gates_off without a test enable)"
+    "$flops scan flops ([llength $plain] plain, $off_enable off scan_en), $lockups lockup latches, $gates clock gates ($gates_off without a test enable)"
 }
 
 # The net that a chain continues on after this one: through a scan flop's SI, a lockup latch's D,

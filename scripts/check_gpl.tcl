@@ -57,15 +57,11 @@ evaluate sdc_names {
 # instead, so the timer propagates the clock through them while the flops still shift.
 set shift [string match *shift* [file tail $sdc_file]]
 if { $shift } {
-  set gate_tests {}
-  foreach inst [$block getInsts] {
-    if { [string match ICG* [[$inst getMaster] getName]] } {
-      lappend gate_tests "[$inst getName]/SE"
-    }
-  }
-  if { [llength $gate_tests] } {
+  # Gate names carry escaped brackets, so the pins are found from the cells rather than by name.
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if { [llength $gates] } {
     suppress_message STA 1521
-    set_case_analysis 0 [get_pins $gate_tests]
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
   }
 }
 

@@ -1,0 +1,109 @@
+# Macro clocks and timing repair after the tree
+
+set block [ord::get_db_block]
+
+# Leaf nets below a clock root, through tree buffers only, each with its driver
+proc tree_leaves {root} {
+  set leaves {}
+  set pending [list $root]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    # The tree builder leaves dummy load buffers with no output net.
+    if { $net eq "NULL" } {
+      continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [string match BUF* $master] } {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif { [regexp {^(SDFH|DLL)} $master] } {
+        incr registers
+      }
+    }
+    if { $registers } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          lappend leaves [list $net [$iterm getInst]]
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Macro clock pins
+# Each pin set aside before the tree goes on the register leaf, below the same clock port and
+# with no clock gate between, whose buffer is nearest to the pin.
+set hung {}
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  if { ![dict exists $hung $root_name] } {
+    dict set hung $root_name [tree_leaves [$block findNet $root_name]]
+  }
+  set leaves [dict get $hung $root_name]
+  if { ![llength $leaves] } {
+    error "cts: no register leaf below $root_name for $inst_name/$pin_name"
+  }
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net buffer
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Constraints with the tree
+# Port budgets count from the registers' mean clock arrival, which exists only now, so the
+# functional constraints are read again.
+set ::clock_tree_built 1
+source $::env(VSD_FUNC_SDC)
+estimate_parasitics -placement
+
+# Setup, then hold
+# Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars from all
+# other repair. Every macro input needs about 50 ps of hold, several plain buffers' worth, and
+# with buffers alone the repair reached its buffer limit.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+repair_timing_helper -hold
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# Figures after repair
+utl::redirectFileBegin $::env(REPORTS_DIR)/4_cts_repaired.rpt
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner {slow fast} {
+  puts "Corner $corner"
+  report_checks -path_delay min_max -scenes $corner -format slack_only -digits 1
+}
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+utl::redirectFileEnd

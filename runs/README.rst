@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each flow run that decided something. Slack is at the slow
+corner (SS) unless the record says otherwise, and area is the ORFS design
+area (cells and macros) with its utilization of the core. Each run's record
+holds the report lines behind its row.
+
+.. csv-table::
+   :header: run, netlist, stage reached, "WNS, ps", "TNS, ps", "hold WNS, ps", overflow, DRC count, "area, um2", record
+
+   r01, "bank 8, before the one-hot selects", detailed placement, +38.8, 0, not timed, not run, not run, "14,447 (59%)", r01_trial_netlist.rst
+   r02, "bank 8, one-hot selects", detailed placement, +77.5, 0, "+8.8, ideal clocks", "0, estimate", not run, "13,546 (60%)", r02_placement.rst
+   r03, "bank 8, chains stitched", detailed placement, +21.1, 0, "+11.2, ideal clocks", not run, not run, "13,549 (60%)", r03_scan_chains.rst
+   r04, "bank 8, chains stitched", "clock tree, stopped in hold repair", "+0.6 after repair", 0, "-258.9 before repair", not run, not run, no database, r04_first_clock_tree.rst
+   r05, "bank 8, chains stitched", "clock tree, stopped in hold repair", "+0.3 after repair", 0, "-75.8 before repair", not run, not run, no database, r05_hold_buffers.rst
+   r06, "bank 8, chains stitched", global route, +0.06, 0, "+10.0, margin met", 0, not run, "15,626 (68%)", r06_tree_and_global_route.rst

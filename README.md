@@ -40,7 +40,7 @@ at width 10) reaches 0.940 against 0.95 and stays open
     bash .ci/run
 
 which runs `make ci`: the model's unit tests, a check that the committed
-cases equal the generated ones, `signoff run --only lock,design,bench,mutants`,
+cases equal the generated ones, `signoff run --only lock,design,bench,coverage,mutants`,
 a bench build at `LANES` = 4, the flow through global placement with its
 constraint and macro checks, `signoff run --early` on the placed database,
 and the floorplan and scan check.
