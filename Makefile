@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/vsd.toml
 CORES ?= 8
 
-.PHONY: ci model-test cases-check function lanes4 early floorplan-check signoff views clean
+.PHONY: ci model-test cases cases-check function lanes4 early signoff own-checks views clean
 
 # landing checks, the README's test command
 ci: model-test cases-check function lanes4 gpl gpl-check early floorplan-check
@@ -33,6 +33,36 @@ include flow/flow.mk
 
 early:
 	signoff run $(CONFIG) -j $(CORES) --early $(GPL_ODB) --out build/signoff/early
+
+# hand-off views from the routed block
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+VIEWS = build/views
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in SS TT FF; do \
+	  VSD_ODB=$(FINAL_ODB) VSD_SPEF=$(FINAL_SPEF) VSD_CORNER=$$corner VSD_VIEWS=$(VIEWS) FLOW_ROOT=$(CURDIR) \
+	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/vsd.gds
+	cp $(FINAL_SPEF) $(VIEWS)/vsd.spef
+	cp constraints/vsd_func.sdc constraints/vsd_shift.sdc $(VIEWS)/
+
+# the whole sign-off: every level rebuilt, the command, then the project's own scripts
+signoff: final
+	signoff run $(CONFIG) -j $(CORES) --out build/signoff/vsd
+	$(MAKE) own-checks
+
+own-checks: final
+	status=0; \
+	scripts/scan_shift.sh --odb $(FINAL_ODB) --work build/scan_shift/final || status=1; \
+	scripts/sim_4state.sh --netlist $(FINAL_ODB) --work build/checks/sim_4state_final || status=1; \
+	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_gating.tcl || status=1; \
+	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt.tcl || status=1; \
+	scripts/power_ratio.sh --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --work build/checks/power_final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
