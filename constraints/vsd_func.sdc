@@ -22,10 +22,7 @@ if {!$scan_free} {
 }
 
 # Drivers and loads
-# The hand-off timing views are written without the driver (scripts/write_views.tcl).
-if {![info exists ::env(VSD_VIEW)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 # Derates

@@ -206,6 +206,21 @@ kit's LEF (five register files of 8.36 x 33.6 um and two RAMs of 33.25 x
 The flow rounds this to whole rows (0.27 um) and sites (0.054 um). The
 outline is fixed from the synthesized area at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit fa94c73. Its synthesis has 45,820 cells and
+7,880 um² of standard cells (12,290.5 um² with the macros' Liberty area),
+and ORFS counts 12,399 um² of design at the floorplan, so the outline is::
+
+    core    12,399 / 0.54              = 22,961 um²
+    core    216.54 x 106.11 um          (22,977 um², 2.04 : 1)
+    die     220.86 x 110.43 um          (a 2.16 um margin on every side)
+
+The floorplan keeps this outline from here on. A later change to the RTL
+needs a reason from a report, a review or a failing test, and the run record
+that gives it.
+
 ::
 
       north edge, west to east:   in_ pins            ref_ pins          out_ pins
@@ -213,8 +228,8 @@ outline is fixed from the synthesized area at RTL freeze.
     | reg  | ram_lo >| FIFO |< ram_hi | unpacker | ref port | ram0 >| out |< ram1  |
     | clk  |         |      |         |          |          |       |     |        |
     | rst  |-----------------------------------------------------------------------|
-    | scan | bit-plane decoder  | hist_a >| loop |< hist_b | lanes                 |
-    |      |                    |         |      |< hist_c |                       |
+    | scan | bit-plane decoder  | hist_c >| loop |< hist_b | lanes                 |
+    |      |                    | hist_a >|      |         |                       |
     +------------------------------------------------------------------------------+
       (> and < mark the pin edge of each macro)
 

@@ -18,10 +18,10 @@ read_db $::env(VSD_ODB)
 read_spef $::env(VSD_SPEF)
 
 # The views leave the port drivers to the integrator, since a driving cell in the constraints
-# would be counted into every arc of the timing model.
-set ::env(VSD_VIEW) 1
+# would be counted into every arc of the timing model. set_drive 0 replaces it.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_ROOT)/constraints/vsd_func.sdc
+set_drive 0 [all_inputs]
 
 write_timing_model -library_name vsd_$corner $::env(VSD_VIEWS)/vsd_$corner.lib
 

@@ -32,6 +32,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2.0
 
+# In the functional mode the scan chain ends keep the stream budget, as the SDC gives it.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
 # In shift mode the functional ports keep their budgets of the functional mode, or tighter.
 [[timing.port]]
 name = "*"
