@@ -62,3 +62,53 @@ workload = "test=full_load"
 [[goal]]
 figure = "bench_wide_words_per_lane_cycle"
 min = 0.95
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other, open while the launching clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test mode is held by case analysis in the shift mode only; no clock is muxed and no reset is bypassed, so no cell reads it"
+
+# clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset, asynchronous at the pin, through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "the register-port reset, asynchronous at the pin, through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_q*"]
+reason = "four-phase request level from cfg_clk into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done*"]
+reason = "acknowledge level from clk back into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cmd_*"]
+reason = "write flag, address and data are held from the request's rise until the acknowledge, and used only in the cycle after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata*"]
+reason = "read data is held while the acknowledge crosses and is loaded into reg_rdata's flops on the synchronized acknowledge's rise"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "cfg_rst_n", "u_regs.*"]
+reason = "in shift mode the chains pass between the two clocks through lockup latches and the resets are held inactive; the shift is tested by scripts/scan_shift.sh"
