@@ -3,10 +3,14 @@ include = "signoff/vsd.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D results=... points a working run at another flow variant
+[vars]
+results = "build/flow/results/asap7/vsd/base"
+
 [files]
-synth = "build/flow/results/asap7/vsd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vsd/base/6_final.odb"
-gds = "build/flow/results/asap7/vsd/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # kit macros with the project's own simulation models
 [[macro]]
@@ -70,6 +74,16 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other, open while the launching clock is low"
 
 [[allow]]
+what = "constant_output"
+names = ["reg_rdata[5]", "reg_rdata[6]", "reg_rdata[7]", "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "register bits that doc/interface.rst defines as reading 0 (STATUS bits 7:5 and every bit above 15)"
+
+[[allow]]
+what = "unread_input"
+names = ["ref_data[26]", "ref_data[27]", "ref_data[28]", "ref_data[29]", "ref_data[30]", "ref_data[31]", "ref_data[32]", "ref_data[33]", "ref_data[34]", "ref_data[35]", "ref_data[36]", "ref_data[37]", "ref_data[38]", "ref_data[39]", "ref_data[40]", "ref_data[41]", "ref_data[42]", "ref_data[43]", "ref_data[44]", "ref_data[45]", "ref_data[46]", "ref_data[47]", "ref_data[48]", "ref_data[49]", "ref_data[50]", "ref_data[51]", "ref_data[52]", "ref_data[53]", "ref_data[54]", "ref_data[55]", "ref_data[56]", "ref_data[57]", "ref_data[58]", "ref_data[59]", "ref_data[60]", "ref_data[61]", "ref_data[62]", "ref_data[63]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reference-beat bits 63:26 and write-data bits above 4 that doc/interface.rst defines as ignored"
+
+[[allow]]
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the test mode is held by case analysis in the shift mode only; no clock is muxed and no reset is bypassed, so no cell reads it"
@@ -106,9 +120,3 @@ reason = "write flag, address and data are held from the request's rise until th
 scheme = "qualified"
 from = ["u_regs.core_rdata*"]
 reason = "read data is held while the acknowledge crosses and is loaded into reg_rdata's flops on the synchronized acknowledge's rise"
-
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "cfg_rst_n", "u_regs.*"]
-reason = "in shift mode the chains pass between the two clocks through lockup latches and the resets are held inactive; the shift is tested by scripts/scan_shift.sh"
