@@ -9,26 +9,32 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![placement, flops coloured by unit](runs/img/r02_place_units.png)
+![placement, flops coloured by unit (r02)](runs/img/r02_place_units.png)
 
 The design is **not signed off**. The table gives each target with the
 figure measured so far, the run that made it and the commit it comes from.
+Flow figures from r06 come from commit 35e283b (RTL frozen at fa94c73);
+bench figures from commit 9e2d9ae.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz (909 ps) | +77.5 ps setup slack after placement, ideal clocks | r02, commit d5a6b0f |
+| core clock at SS | 1.1 GHz (909 ps) | +0.06 ps setup at global route after the clock tree and repair (estimated wires, not extracted) | r06 |
+| hold, SS and FF | no violation | +10.0 ps at both corners at global route, with 12,084 hold buffers | r06 |
 | configuration clock | 200 MHz, asynchronous | met after placement (minimum period 2.72 ns) | r01 |
-| full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load`, commit 3e685d3 |
-| position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | bench `test=positions`, commit 3e685d3 |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | bench, commit 3e685d3 |
-| outline | 2:1, north edge long, 54% at the floorplan | die 219.24 x 109.62 um, core 214.92 x 105.30 um, 53.8% | r02 |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes these rules | r02 |
-| cells | about 50,000 placed | 43,689 placed before the clock tree (and 3,743 taps) | r02 |
-| clock gating | at least 90% of flops gated | 97.3% of 16,427 flops | r02 |
-| SLVT share | at most 32% of cells | 0% | r02 |
-| idle and position-only power | within 15% and 35% of full load | not yet measured | |
+| full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load` |
+| position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | bench `test=positions` |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | bench |
+| outline | 2:1, north edge long, 54% at the floorplan | core 216.54 x 106.11 um at 54.0%, die 220.86 x 110.43 um | r06, RTL freeze |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r06 |
+| cells | about 50,000 placed | 43,700 after placement; 61,582 after the tree and hold repair (3,763 taps besides) | r03, r06 |
+| scan | full scan on 16 chains | 16,427 flops on 16 chains of 1,026 and 1,027, 6 lockup latches; shift simulation passes on every chain | r06 |
+| clock gating | at least 90% of flops gated | 97.3% | r06 |
+| SLVT share | at most 32% of cells | 1.4% | r06 |
+| idle power | within 15% of full load | 14.5% at SS (7.7% at TT), placed design, ideal clocks | p01 |
+| position-only power | within 35% of full load | 54.9% at SS (50.1% at TT), placed design: **open** | p01 |
 | static IR drop | within 3% per rail | not yet measured | |
-| signoff | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the layout checks have not run | |
+| routing, DRC, LVS | clean | detailed routing not finished in this pass | |
+| signoff | SIGNOFF PASS | lock, design, bench, coverage and mutants pass in CI; gatesim, equiv, structure and crossings pass on the post-tree netlist; rtl is open; the layout, timing and deck checks have not run on a routed database | |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`. The second review's wide block (32-bit positions and 13 components
@@ -67,5 +73,16 @@ Icarus Verilog and Python 3.11 (standard library only).
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run records and pictures |
 
-`make place` builds the placed database from a clean checkout into
-`build/flow` (a link to a cache folder works).
+## Building
+
+| command | result |
+|---|---|
+| `make place` | the placed database under `build/flow` (`build/` may be a link to a cache folder) |
+| `make final` (from `flow/flow.mk`) | the clock tree, routing, fill, final report and GDS |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs in `build/views` |
+| `make signoff` | everything from a clean checkout, then `signoff run signoff/vsd.toml` and every own script (`make own-checks`) |
+| `make cases` | the bench cases, regenerated from the reference model |
+
+Each flow stage keeps a hash of its inputs and reruns only when their
+content changes. On 8 cores the flow takes about 25 minutes to global route;
+detailed routing of this block takes most of an hour more.
