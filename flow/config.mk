@@ -42,6 +42,10 @@ export VSD_SYNTH_DONT_USE = *_ASAP7_75t_SL
 # Floorplan
 export VSD_CORE_UTILIZATION = 54
 export VSD_CORE_MARGIN = 2.16
+# Outline fixed at RTL freeze (fa94c73), where flow/outline.tcl gave these from the synthesized
+# area at 54%. Without them it sizes the core afresh from each synthesis.
+export DIE_AREA = 0 0 220.860 110.430
+export CORE_AREA = 2.160 2.160 218.700 108.270
 export PRE_FLOORPLAN_TCL = $(VSD_ROOT)/flow/outline.tcl
 export FOOTPRINT_TCL = $(VSD_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(VSD_ROOT)/flow/scan_swap.tcl

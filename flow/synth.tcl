@@ -8,6 +8,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 techmap -map $::env(VSD_ICG_MAP) t:vsd_icg
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Register arrays
+# Small arrays become flops now, named by element as the RTL names them. Left to synth, two-entry
+# arrays are widened into one word and their bits no longer match the RTL's names.
+yosys proc -norom
+opt_clean
+memory_collect
+memory_map
+
 # Coarse and fine generic synthesis
 set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]

@@ -120,3 +120,8 @@ reason = "write flag, address and data are held from the request's rise until th
 scheme = "qualified"
 from = ["u_regs.core_rdata*"]
 reason = "read data is held while the acknowledge crosses and is loaded into reg_rdata's flops on the synchronized acknowledge's rise"
+
+# registers that synthesis removes
+[[retimed]]
+registers = ["u_blk_buf.last_row[0][0]", "u_blk_buf.last_row[0][1]", "u_blk_buf.last_row[1][0]", "u_blk_buf.last_row[1][1]", "u_unpack.block_sizes[0]", "u_unpack.block_sizes[1]"]
+reason = "a block has a multiple of four rows, so bits 1:0 of its last row are always 3 and synthesis ties them off; slot 0's size is always taken from the table at the header, so the block copy of it is never read and synthesis drops it"
