@@ -36,10 +36,21 @@ different::
     only in the final netlist: u_prefix.high_data[0][128]   (256 such bits)
     only in the RTL: u_bitplane.row_select[24]              (32 such bits)
 
-Everything fed by such a register is then unproved. The fix is in
-synthesis (keep the RTL's element names) or in the RTL (packed arrays for
-these registers), and either reruns the flow from synthesis. It stands in
-signoff/pending.
+Everything fed by such a register is then unproved. flow/synth.tcl now
+maps the small register arrays to flops before ``synth``, so each element
+keeps its RTL name. On the netlist synthesized that way (flow variant
+``names``, read as the final netlist) the first run left 9 registers
+differing, all through six RTL bits that synthesis removes by design::
+
+    note: 6 registers of the RTL have no partner: u_unpack.block_sizes[1], u_unpack.block_sizes[0],
+          u_blk_buf.last_row[1][1], u_blk_buf.last_row[1][0], u_blk_buf.last_row[0][1] and 1 more
+
+Bits 1:0 of a block's last row are always 3, since a block has a multiple
+of four rows, and slot 0's size is always read from the table at the
+header. With those six listed under ``[[retimed]]`` the check passes (7 of
+7 items). The r06 database was built with the earlier script and keeps the
+old names, so its own rtl result stands as above until the flow is run
+again.
 
 The project's own scripts on the same database:
 
