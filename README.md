@@ -13,8 +13,10 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 The design is **not signed off**. The table gives each target with the
 figure measured so far, the run that made it and the commit it comes from.
-Flow figures from r06 come from commit 35e283b (RTL frozen at fa94c73);
-bench figures from commit 9e2d9ae.
+Flow figures from r06 come from commit 35e283b (RTL frozen at fa94c73).
+Since then the synthesis script keeps register-array names and the outline
+is set from the frozen values, so the next flow run rebuilds from
+synthesis. Bench figures come from commit 9e2d9ae.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -34,7 +36,7 @@ bench figures from commit 9e2d9ae.
 | position-only power | within 35% of full load | 54.9% at SS (50.1% at TT), placed design: **open** | p01 |
 | static IR drop | within 3% per rail | not yet measured | |
 | routing, DRC, LVS | clean | detailed routing not finished in this pass | |
-| signoff | SIGNOFF PASS | lock, design, bench, coverage and mutants pass in CI; gatesim, equiv, structure and crossings pass on the post-tree netlist; rtl is open; the layout, timing and deck checks have not run on a routed database | |
+| signoff | SIGNOFF PASS | lock, design, bench, coverage and mutants pass in CI; gatesim, size, equiv, structure and crossings pass on the post-tree netlist, and rtl on the netlist of the current synthesis script; the layout, timing and deck checks have not run, because no routed database exists yet | s01 |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`. The second review's wide block (32-bit positions and 13 components
