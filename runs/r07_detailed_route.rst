@@ -1,0 +1,33 @@
+r07: detailed routing of r06, not finished
+==========================================
+
+The r06 global-route database (commit 35e283b, zero overflow, +0.06 ps
+setup and +10 ps hold at global route) went into detailed routing at 12
+threads through ``make -f flow/flow.mk final``. The first attempt, at 8
+threads, stopped without a message in pin access, when the process that
+had started it ended. The second attempt ran for most of an hour and had
+not converged when this pass ended::
+
+    [INFO DRT-0199]   Number of violations = 23054.     (iteration 0)
+    [INFO DRT-0199]   Number of violations = 3171.      (iteration 1)
+    [INFO DRT-0199]   Number of violations = 2423.      (iteration 2)
+
+After the third iteration most violations sat on M3 and M2 (shorts,
+spacing and end-of-line keep-outs) and M1 spacing::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
+    Metal Spacing      159     40      0    363      0     57      0     26      4
+    Short                0     36      1    279      0      9      0      1      0
+    eolKeepOut           0    342      0     70      0    101      0      0      0
+
+Global route had left M2 at 38% and M3 at 40% of their capacity, so the
+count of violations, not the layer usage, is what needs reading. The likely
+causes are the 12,084 hold buffers packed next to the macro pins (the
+210 ps spread between gated and ungated clock branches drives most of them)
+and pin access at the macros' M4 pin rows. Neither was checked before this
+pass ended. No routed database, DRC count or extracted timing exists yet,
+so the layout, timing and deck checks of the sign-off command have not run.
+
+Next: balance the gated branches of the clock tree (fewer hold buffers),
+read the routing violations by place against the congestion map, and route
+again from global route.
