@@ -12,7 +12,7 @@ not converged when this pass ended::
     [INFO DRT-0199]   Number of violations = 3171.      (iteration 1)
     [INFO DRT-0199]   Number of violations = 2423.      (iteration 2)
 
-After the third iteration most violations sat on M3 and M2 (shorts,
+After the second iteration most violations sat on M3 and M2 (shorts,
 spacing and end-of-line keep-outs) and M1 spacing::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     M6
