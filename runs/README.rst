@@ -15,7 +15,7 @@ holds the report lines behind its row.
    r04, "bank 8, chains stitched", "clock tree, stopped in hold repair", "+0.6 after repair", 0, "-258.9 before repair", not run, not run, no database, r04_first_clock_tree.rst
    r05, "bank 8, chains stitched", "clock tree, stopped in hold repair", "+0.3 after repair", 0, "-75.8 before repair", not run, not run, no database, r05_hold_buffers.rst
    r06, "bank 8, chains stitched", global route, +0.06, 0, "+10.0, margin met", 0, not run, "15,626 (68%)", r06_tree_and_global_route.rst
-   r07, "bank 8, chains stitched", "detailed route, not finished", not timed, not timed, not timed, 0, "2,423 after iteration 2", "15,626 (68%)", r07_detailed_route.rst
+   r07, "bank 8, chains stitched", detailed route, not timed, not timed, not timed, 0, "0 (router)", "15,626 (68%)", r07_detailed_route.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06).

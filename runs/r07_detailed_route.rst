@@ -1,16 +1,19 @@
-r07: detailed routing of r06, not finished
-==========================================
+r07: detailed routing of r06
+============================
 
 The r06 global-route database (commit 35e283b, zero overflow, +0.06 ps
 setup and +10 ps hold at global route) went into detailed routing at 12
 threads through ``make -f flow/flow.mk final``. The first attempt, at 8
 threads, stopped without a message in pin access, when the process that
-had started it ended. The second attempt ran for most of an hour and had
-not converged when this pass ended::
+had started it ended. The second attempt routed clean in 1 h 38 min::
 
     [INFO DRT-0199]   Number of violations = 23054.     (iteration 0)
     [INFO DRT-0199]   Number of violations = 3171.      (iteration 1)
     [INFO DRT-0199]   Number of violations = 2423.      (iteration 2)
+    [INFO DRT-0199]   Number of violations = 14.        (iteration 3)
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 423684 um.
+    Total number of vias = 668076.
 
 After the second iteration most violations sat on M3 and M2 (shorts,
 spacing and end-of-line keep-outs) and M1 spacing::
@@ -21,13 +24,10 @@ spacing and end-of-line keep-outs) and M1 spacing::
     eolKeepOut           0    342      0     70      0    101      0      0      0
 
 Global route had left M2 at 38% and M3 at 40% of their capacity, so the
-count of violations, not the layer usage, is what needs reading. The likely
+slow start came from crowding rather than from layer usage. The likely
 causes are the 12,084 hold buffers packed next to the macro pins (the
 210 ps spread between gated and ungated clock branches drives most of them)
-and pin access at the macros' M4 pin rows. Neither was checked before this
-pass ended. No routed database, DRC count or extracted timing exists yet,
-so the layout, timing and deck checks of the sign-off command have not run.
+and pin access at the macros' M4 pin rows. Neither was checked by place.
 
-Next: balance the gated branches of the clock tree (fewer hold buffers),
-read the routing violations by place against the congestion map, and route
-again from global route.
+Next: balance the gated branches of the clock tree, which would remove most
+hold buffers and shorten routing.
