@@ -31,3 +31,22 @@ and pin access at the macros' M4 pin rows. Neither was checked by place.
 
 Next: balance the gated branches of the clock tree, which would remove most
 hold buffers and shorten routing.
+
+Final stage
+-----------
+
+Fill and the extraction ran (6_final.odb, 6_final.spef), but the final
+report stopped in the power-grid analysis, so no GDS was written::
+
+    [WARNING PSM-0039] Unconnected instance u_pos_pred.u_hist_b.u_macro/VDD at location (123.034um, 19.104um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The macro grid joins each SRAM's M4 supply stripes straight to the M9
+straps above it. Those straps come in VDD and VSS pairs at a 10.8 um pitch,
+and ``u_hist_b`` is 8.36 um wide, so at its place only a VSS strap crosses
+it and its 44 VDD stripes stay floating. The other macros happen to sit
+under both. check_gpl.tcl's supply rule passed on the placed database
+because it counts supply pins on the net, not their connection to the
+grid. The fix is a macro grid that does not depend on where the M9 pairs
+fall (M5 and M7 straps over each macro, joined to M9), and it reruns the
+flow from the floorplan.
