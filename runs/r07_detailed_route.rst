@@ -45,8 +45,8 @@ The macro grid joins each SRAM's M4 supply stripes straight to the M9
 straps above it. Those straps come in VDD and VSS pairs at a 10.8 um pitch,
 and ``u_hist_b`` is 8.36 um wide, so at its place only a VSS strap crosses
 it and its 44 VDD stripes stay floating. The other macros happen to sit
-under both. check_gpl.tcl's supply rule passed on the placed database
-because it counts supply pins on the net, not their connection to the
-grid. The fix is a macro grid that does not depend on where the M9 pairs
+under both. check_gpl.tcl's macro_supply rule passed on the placed
+database, so it does not see a macro pin that is on the net but not joined
+to the grid, a weakness of that check that stays listed here. The fix is a macro grid that does not depend on where the M9 pairs
 fall (M5 and M7 straps over each macro, joined to M9), and it reruns the
 flow from the floorplan.
