@@ -34,12 +34,13 @@ The report lines::
     fail shorts: 1 shorts: VDD to VSS on M8 at 9.560 3.510 um
 
 The block meets 1.1 GHz at SS after routing, with 1.6 ps to spare, and its
-functional hold holds at every corner. The shift-mode hold misses come
-from paths that the flow never repaired in that mode: the flow repairs hold
+functional hold holds at every corner. The shift-mode hold misses most
+likely come from paths that the flow never repaired in that mode (this was
+reasoned from the constraints, not traced path by path): the flow repairs hold
 with the functional constraints, where the two clocks are asynchronous and
 their crossings carry no hold check, while in shift mode both clocks run
 at 100 MHz from one edge and the request synchronizer's first stage is a
 hold endpoint. The flow's repair needs the shift constraints too. The clock
-slew misses sit on leaves of the split clock gates, which the tree builder
-drives without its own buffers. The grid faults are the macro-grid fault
+slew misses were not traced further than the report's worst pin. The grid
+faults are the macro-grid fault
 of r07 and a short at the west end of an M8 strap.
