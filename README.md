@@ -13,15 +13,15 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 The design is **not signed off**. The table gives each target with the
 figure measured so far, the run that made it and the commit it comes from.
-Flow figures from r06 come from commit 35e283b (RTL frozen at fa94c73).
+Flow figures from r06 and r07 come from commit 35e283b (RTL frozen at fa94c73).
 Since then the synthesis script keeps register-array names and the outline
 is set from the frozen values, so the next flow run rebuilds from
 synthesis. Bench figures come from commit 9e2d9ae.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1.1 GHz (909 ps) | +0.06 ps setup at global route after the clock tree and repair (estimated wires, not extracted) | r06 |
-| hold, SS and FF | no violation | +10.0 ps at both corners at global route, with 12,084 hold buffers | r06 |
+| core clock | 1.1 GHz (909 ps) at SS | +1.6 ps setup over every mode and corner on the routed, extracted design (sign-off timing) | r07, s02 |
+| hold, SS and FF | no violation | functional hold met at every corner; shift-mode hold -187 ps on 115 endpoints: **open** | s02 |
 | configuration clock | 200 MHz, asynchronous | met after placement (minimum period 2.72 ns) | r01 |
 | full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load` |
 | position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | bench `test=positions` |
@@ -34,9 +34,9 @@ synthesis. Bench figures come from commit 9e2d9ae.
 | SLVT share | at most 32% of cells | 1.4% | r06 |
 | idle power | within 15% of full load | 14.5% at SS (7.7% at TT), placed design, ideal clocks | p01 |
 | position-only power | within 35% of full load | 54.9% at SS (50.1% at TT), placed design: **open** | p01 |
-| static IR drop | within 3% per rail | not yet measured | |
-| routing, DRC, LVS | clean | detailed routing not finished in this pass | |
-| signoff | SIGNOFF PASS | lock, design, bench, coverage and mutants pass in CI; gatesim, size, equiv, structure and crossings pass on the post-tree netlist, and rtl on the netlist of the current synthesis script; the layout, timing and deck checks have not run, because no routed database exists yet | s01 |
+| static IR drop | within 3% per rail | not measured: u_hist_b's VDD is not joined to the grid (**open**) | r07 |
+| routing, DRC, LVS | clean | router: 0 violations; sign-off routing check: one M8 supply short (**open**); no GDS yet, so DRC and LVS not run | r07, s02 |
+| signoff | SIGNOFF PASS | not signed off. Pass: lock, design, bench, coverage, mutants (CI); gatesim, size, equiv, structure, crossings, rtl (s01); corners, parasitics, sdc, constrained, exceptions, placement (s02). Open: slack (shift hold), clocks (slew at TT), electrical, grid, macros, routing. Not run: drc, lvs, power, ir, antenna, record | s01, s02 |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`. The second review's wide block (32-bit positions and 13 components
