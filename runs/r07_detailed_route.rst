@@ -50,3 +50,5 @@ database, so it does not see a macro pin that is on the net but not joined
 to the grid, a weakness of that check that stays listed here. The fix is a macro grid that does not depend on where the M9 pairs
 fall (M5 and M7 straps over each macro, joined to M9), and it reruns the
 flow from the floorplan.
+
+The routed layout is ``img/r07_route.png`` (scripts/layout_image.py on 6_final.def).
