@@ -79,8 +79,12 @@ set_output_delay {*}$config -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # clocks is therefore bounded to one core period and has no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# The flow keeps the hold checks: in the shift mode both clocks run from one tester edge, so the
+# same paths, and chains that change clock through a lockup latch, need hold there (runs/s02).
+if {!$scan_free} {
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+}
 
 # Resets
 # Both resets are asynchronous and reach only the first stage of their own synchronizer. The

@@ -38,9 +38,13 @@ proc tree_leaves {root} {
 }
 
 # Macro clock pins
-# Each pin set aside before the tree goes on the register leaf, below the same clock port and
-# with no clock gate between, whose buffer is nearest to the pin.
+# Each macro gets a buffer of its own at its clock pins, fed from the net that feeds the register
+# leaf buffer nearest to them, below the same clock port and with no clock gate between. The macro
+# is then clocked one buffer below that net, as the registers of that leaf are. Hung straight on
+# the leaf, a register file's two clock pins and their wire slowed the leaf's edge to 108 ps at
+# TT against 60 (runs/s02).
 set hung {}
+set macro_buffers {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name root_name
   if { ![dict exists $hung $root_name] } {
@@ -52,21 +56,54 @@ foreach entry $::macro_clock_pins {
   }
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set pin_box [$iterm getBBox]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net buffer
-    set box [$buffer getBBox]
-    set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
-    if { $best eq "" || $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
+  set key "$inst_name $root_name"
+  if { ![dict exists $macro_buffers $key] } {
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net buffer
+      set box [$buffer getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $buffer
+        set best_distance $distance
+      }
     }
+    set feed [[$best findITerm A] getNet]
+    set name "clkmacro_[dict size $macro_buffers]_$root_name"
+    set master [$best getMaster]
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    # Beside the pin, outside the macro and its halo; detailed placement finds the site.
+    set macro_box [[$block findInst $inst_name] getBBox]
+    set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set macro_mid [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+    if { $pin_x < $macro_mid } {
+      set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $halo}]
+    }
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $key $net
+    puts [format "Clock tree: %s for %s, fed from %s, %.1f um from that leaf's buffer" $name \
+      $inst_name [$feed getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   }
-  $iterm connect $best
-  puts [format "Clock tree: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  $iterm connect [dict get $macro_buffers $key]
+  puts "Clock tree: $inst_name/$pin_name on [[dict get $macro_buffers $key] getName]"
 }
+global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 
 # Constraints with the tree
 # Port budgets count from the registers' mean clock arrival, which exists only now, so the
