@@ -50,9 +50,12 @@ views: final
 	cp constraints/vsd_func.sdc constraints/vsd_shift.sdc $(VIEWS)/
 
 # the whole sign-off: every level rebuilt, the command, then the project's own scripts
+# Both run whatever the verdict, and the target fails if either does.
 signoff: final
-	signoff run $(CONFIG) -j $(CORES) --out build/signoff/vsd
-	$(MAKE) own-checks
+	status=0; \
+	signoff run $(CONFIG) -j $(CORES) --out build/signoff/vsd || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 own-checks: final
 	status=0; \
