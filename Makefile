@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/vsd.toml
 CORES ?= 8
 
-.PHONY: ci model-test cases cases-check function lanes4 early signoff own-checks views clean
+.PHONY: ci model-test cases cases-check function lanes4 early signoff own-checks clock-report views clean
 
 # landing checks, the README's test command
 ci: model-test cases-check function lanes4 gpl gpl-check early floorplan-check
@@ -65,6 +65,16 @@ own-checks: final
 	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_gating.tcl || status=1; \
 	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt.tcl || status=1; \
 	scripts/power_ratio.sh --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --work build/checks/power_final || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status
+
+# insertion delay and skew of both clocks, one corner per session
+clock-report: final
+	status=0; \
+	for corner in SS FF; do \
+	  VSD_ODB=$(FINAL_ODB) VSD_SPEF=$(FINAL_SPEF) VSD_CORNER=$$corner VSD_REPORT=build/checks/clock_report_$$corner.rpt \
+	    openroad -no_init -exit scripts/clock_report.tcl || status=1; \
+	done; \
 	exit $$status
 
 clean:

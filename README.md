@@ -83,8 +83,20 @@ Icarus Verilog and Python 3.11 (standard library only).
 | `make final` (from `flow/flow.mk`) | the clock tree, routing, fill, final report and GDS |
 | `make views` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs in `build/views` |
 | `make signoff` | everything from a clean checkout, then `signoff run signoff/vsd.toml` and every own script (`make own-checks`) |
+| `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
 | `make cases` | the bench cases, regenerated from the reference model |
 
 Each flow stage keeps a hash of its inputs and reruns only when their
 content changes. On 8 cores the flow takes about 25 minutes to global route;
 detailed routing of this block takes most of an hour more.
+
+The clock report (`scripts/clock_report.tcl`) times the routed database with
+its SPEF at one corner per OpenROAD session, because OpenSTA mixes the clock
+latencies of several loaded corners. For each clock it gives the late rise
+arrival at the register clock pins as minimum, mean, maximum and skew, for
+gated and ungated registers apart and for the macro clock pins. It then lists
+the registers and clock gates on port paths by their offset from the mean
+register arrival, which the port budgets count from. It passes no verdict on
+the tree. On the r07 database at SS, `clk` reaches 16,396 registers between
+298 and 395 ps, and a clock gate on a path from `out_ready` is clocked
+122 ps ahead of the mean.
