@@ -42,15 +42,16 @@ neighbour's pin order. From west to east they are ``in_``, ``ref_`` and
 the eastern 91.5 um of the edge, above the block buffers and the output
 channel. The register port, clocks, resets and scan are on the west edge on
 M4 and M6. The LEF gives every pin's position. The block routes signals on
-M1 to M7 and power on M8 and M9 over its whole area, so the top level should
-plan no signal routes across it.
+M1 to M7 and power on M9 over its whole area, so the top level should
+plan no signal routes across it below M8.
 
 Supplies
 --------
 
-The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the M9
-straps of its mesh. The top-level grid must land on those straps along
-their length. Static IR drop inside the block is held to 3% per rail at SS,
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its M9
+straps (1.0 um wide, one of each supply every 5.4 um, north to south). The
+top-level grid must land on those straps along their length, from M8 or
+from pads on M9. Static IR drop inside the block is held to 3% per rail at SS,
 measured from the M9 pins with the macros counted at 4 mW per two-port
 macro and 6 mW per 64x256 macro. The drop in the top-level grid up to those
 pins adds to it, so it must come out of the top level's own share.

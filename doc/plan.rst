@@ -301,10 +301,17 @@ in CI.
 Power grid
 ----------
 
-The rails are on M1 and M2 along the cell rows, and the mesh is on M8 and
-M9. The M9 straps are the block's supply pins (``VDD`` and ``VSS``). The
-signal layers M5 to M7 carry power only in the via stacks down to the rails
-and to the macros' M4 supply pins. Static IR drop must stay within 3% per
+The rails are on M1 and M2 along the cell rows, and they climb to M9
+straps in one-cut via stacks. The M9 straps run north to south, 1.0 um wide,
+one VDD and one VSS strap every 5.4 um, and they are the block's supply pins
+(``VDD`` and ``VSS``). The pitch is set by the register files: at 8.36 um
+wide, each must lie under a full strap of both supplies, which a 10.8 um
+pitch did not give (run r07). Over every SRAM a grid of its own joins the
+M4 supply stripes to M5 straps every 2.16 um, those to M6 straps every
+4.32 um, and the M6 straps to the M9 straps above. M8 carries no power,
+since an M8 mesh built as a separate grid was shorted by the rails' via
+stacks (run s02). The signal layers M3 to M7 carry power only in those via
+stacks and over the macros. Static IR drop must stay within 3% per
 rail at SS, that is 0.03 x 630 mV = 18.9 mV, with each two-port macro
 counted at 4 mW and each 64x256 macro at 6 mW. The macros alone draw
 5 x 4 + 2 x 6 = 32 mW, or 32 / 0.63 = 51 mA on each rail. The standard-cell
