@@ -63,9 +63,9 @@ export POST_GLOBAL_PLACE_TCL = $(VSD_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(VSD_ROOT)/flow/supply_connect.tcl
 export GPL_TIMING_DRIVEN = 1
-# Repair keeps 10% below the slew and load limits, since routed wires come out longer than their
-# estimates: ten pins were over the slew limit after routing (runs/s02).
-export SLEW_MARGIN = 10
+# Repair keeps 20% below the slew limit and 10% below the load limit, since routed wires come out
+# longer than their estimates: with 10%, 11 pins were still over the slew limit (runs/s03).
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -77,20 +77,10 @@ foreach entry $::macro_clock_pins {
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    # Beside the pin, outside the macro and its halo; detailed placement finds the site.
-    set macro_box [[$block findInst $inst_name] getBBox]
-    set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set macro_mid [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
-    if { $pin_x < $macro_mid } {
-      set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
-    } else {
-      set x [expr {[$macro_box xMax] + $halo}]
-    }
-    set core [$block getCoreArea]
-    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
-    $buffer setLocation $x $y
+    # Beside the leaf buffer, so that the feeding net keeps its length. Placed at the macro,
+    # it stretched a tree net that also clocks a register to 72 ps of slew at TT (runs/s03).
+    set box [$best getBBox]
+    $buffer setLocation [expr {[$box xMax]}] [$box yMin]
     $buffer setPlacementStatus PLACED
     dict set macro_buffers $key $net
     puts [format "Clock tree: %s for %s, fed from %s, %.1f um from that leaf's buffer" $name \
@@ -111,6 +101,80 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(VSD_FUNC_SDC)
 estimate_parasitics -placement
+
+# Port registers clocked early
+# Port budgets count from the mean register arrival, and sign-off holds every register on a
+# port path within 5% of the period of it. The tree clocked the reset register 68 ps early at
+# SS (runs/s03), so each port register more than 38 ps ahead of its clock's mean gets buffers
+# on its clock pin, one a round, in up to four rounds.
+set input_ports [get_ports {in_valid in_data[*] out_ready ref_valid ref_data[*] reg_req reg_write \
+  reg_addr[*] reg_wdata[*]}]
+set output_ports [get_ports {in_ready ref_ready out_valid out_last out_data[*] reg_ack reg_rdata[*]}]
+set port_clock_pins {}
+foreach end [find_timing_paths -from $input_ports -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+  if { ![$end is_path_delay] } {
+    set pin [get_property $end endpoint_clock_pin]
+    if { $pin ne "" && $pin ne "NULL" } {
+      dict set port_clock_pins [get_full_name $pin] $pin
+    }
+  }
+}
+foreach end [find_timing_paths -to $output_ports -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set start [get_property $end startpoint]
+  if { [$end is_path_delay] || [get_property $start is_port] } {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+    if { [get_property $pin is_register_clock] } {
+      dict set port_clock_pins [get_full_name $pin] $pin
+    }
+  }
+}
+set skew_buffers 0
+set early_pins {}
+foreach clock {clk cfg_clk} {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  foreach pin $pins {
+    if { [dict exists $port_clock_pins [get_full_name $pin]] } {
+      lappend early_pins [list $pin $mean $clock]
+    }
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+for {set step 0} {$step < 4} {incr step} {
+  set behind {}
+  foreach entry $early_pins {
+    lassign $entry pin mean clock
+    if { $mean - [get_property $pin arrival_max_rise] <= 38 } {
+      continue
+    }
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name clkskew_$skew_buffers -net_name clkskew_$skew_buffers
+    incr skew_buffers
+    lappend behind $entry
+  }
+  if { ![llength $behind] } {
+    break
+  }
+  estimate_parasitics -placement
+  foreach entry $behind {
+    lassign $entry pin mean clock
+    puts [format "Clock tree: %s now %.1f ps from the %s mean" [get_full_name $pin] \
+      [expr {[get_property $pin arrival_max_rise] - $mean}] $clock]
+  }
+}
+foreach net [$block getNets] {
+  if { [string match clkskew_* [$net getName]] } {
+    $net setSigType CLOCK
+  }
+}
+puts "Clock tree: [dict size $port_clock_pins] port registers, $skew_buffers skew buffers"
 
 # Setup, then hold
 # Hold repair may use the kit's delay cells, which the platform's *xp* pattern bars from all

@@ -30,4 +30,6 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -of
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch {0.114 0.114}
+# Two cuts across keep the M7 landing pads within the deck's 0.64 um width for M7; pads as
+# wide as the M9 strap broke it (runs/s03).
+add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 2

@@ -111,8 +111,9 @@ foreach flop $flops {
 }
 
 # Synchronizer first stages
-# A chain must not end on the first stage of a synchronizer, whose D comes from outside its own
-# flop chain, or the crossing check finds a second load on it.
+# The first stage of a synchronizer, whose D comes from outside its own flop chain, must feed
+# nothing but its second stage and scan inputs. So no chain ends on one, and none comes last in
+# its clock's part of a chain, where a lockup latch follows it (runs/s03).
 set first_stages {}
 foreach prefix {u_regs.u_req_sync. u_regs.u_ack_sync. u_regs.u_cfg_rst_sync. u_rst_sync.} {
   set members {}
@@ -163,7 +164,7 @@ set total [llength $placed]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 
-set chains {}
+set parts {}
 set start 0
 for {set i 0} {$i < $chain_count} {incr i} {
   set length [expr {$base + ($i < $extra ? 1 : 0)}]
@@ -172,22 +173,62 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set half [expr {$length / 2}]
   set upper [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set lower [lsort -integer -decreasing -index 1 [lrange $band $half end]]
-  set order {}
   foreach clock {cfg_clk clk} {
+    set part {}
     foreach item [concat $upper $lower] {
       set flop [lindex $item 0]
       if { [dict get $domain [$flop getName]] eq $clock } {
-        lappend order $flop
+        lappend part $flop
       }
     }
+    dict set parts $i $clock $part
   }
-  for {set j [expr {[llength $order] - 1}]} {$j >= 0} {incr j -1} {
-    if { ![dict exists $first_stages [[lindex $order $j] getName]] } {
-      break
+}
+
+# A part that holds only first stages gives them to the longest part of the same clock.
+proc only_first_stages {part stages} {
+  foreach flop $part {
+    if { ![dict exists $stages [$flop getName]] } {
+      return 0
     }
   }
-  set last [lindex $order $j]
-  set order [concat [lreplace $order $j $j] [list $last]]
+  return [llength $part]
+}
+foreach clock {cfg_clk clk} {
+  set longest 0
+  for {set i 1} {$i < $chain_count} {incr i} {
+    if { [llength [dict get $parts $i $clock]] > [llength [dict get $parts $longest $clock]] } {
+      set longest $i
+    }
+  }
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set part [dict get $parts $i $clock]
+    if { $i != $longest && [only_first_stages $part $first_stages] } {
+      dict set parts $longest $clock [concat $part [dict get $parts $longest $clock]]
+      dict set parts $i $clock {}
+    }
+  }
+}
+
+set chains {}
+for {set i 0} {$i < $chain_count} {incr i} {
+  set order {}
+  foreach clock {cfg_clk clk} {
+    set part [dict get $parts $i $clock]
+    if { ![llength $part] } {
+      continue
+    }
+    for {set j [expr {[llength $part] - 1}]} {$j >= 0} {incr j -1} {
+      if { ![dict exists $first_stages [[lindex $part $j] getName]] } {
+        break
+      }
+    }
+    if { $j < 0 } {
+      error "scan stitch: the $clock part of chain $i holds only synchronizer first stages"
+    }
+    set last [lindex $part $j]
+    set order [concat $order [lreplace $part $j $j] [list $last]]
+  }
   lappend chains $order
 }
 
