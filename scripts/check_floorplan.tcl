@@ -359,7 +359,7 @@ proc driving_port {net} {
     }
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      if { [$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
         set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
@@ -420,19 +420,59 @@ evaluate scan_flops {
     "$flops scan flops ([llength $plain] plain, $off_enable off scan_en), $lockups lockup latches, $gates clock gates ($gates_off without a test enable)"
 }
 
-# The net that a chain continues on after this one: through a scan flop's SI, a lockup latch's D,
-# or a buffer or inverter.
+# The next scan flop or lockup latch of a chain, and the net after it. The search runs
+# breadth-first through buffers, inverters and hold delay cells, since a flop's QN also feeds
+# its functional loads through buffers.
 proc chain_step {net} {
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    foreach {pattern input output} {SDF* SI QN DLL* D Q BUF* A Y INV* A Y} {
-      if { [string match $pattern $master] && $pin eq $input } {
-        return [list [$iterm getInst] [[[$iterm getInst] findITerm $output] getNet]]
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if { ([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D") } {
+          set output [expr {[string match SDF* $master] ? "QN" : "Q"}]
+          return [list $inst [[$inst findITerm $output] getNet]]
+        }
+        if { [regexp {^(BUF|INV|HB)} $master] && $pin eq "A" } {
+          set out [[$inst findITerm Y] getNet]
+          if { $out ne "NULL" } {
+            lappend next $out
+          }
+        }
       }
     }
+    set frontier $next
   }
   return {}
+}
+
+# Whether a net reaches the named port through buffers, inverters and hold delay cells
+proc reaches_port {net name} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      foreach bterm [$current getBTerms] {
+        if { [$bterm getName] eq $name } {
+          return 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A" } {
+          set out [[$inst findITerm Y] getNet]
+          if { $out ne "NULL" } {
+            lappend next $out
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return 0
 }
 
 evaluate scan_chains {
@@ -456,14 +496,7 @@ evaluate scan_chains {
         incr flops
       }
     }
-    set ends_at_port 0
-    if { $net ne "NULL" } {
-      foreach bterm [$net getBTerms] {
-        if { [$bterm getName] eq "scan_out\[$i\]" } {
-          set ends_at_port 1
-        }
-      }
-    }
+    set ends_at_port [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$i\]"]}]
     if { $ends_at_port && $flops > 0 } {
       incr chains
       lappend lengths $flops

@@ -33,4 +33,14 @@ odb::dbBox_create $pin $layer 0 20000 $length [expr {20000 + $height}]
 $pin setPlacementStatus PLACED
 puts "damaged: in_data\[0\] moved to the west edge"
 
+# One scan flop cut out of its chain, and its SE taken off scan_en
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SE] disconnect
+    puts "damaged: [$inst getName] SI and SE open"
+    break
+  }
+}
+
 write_db $::env(VSD_DAMAGED_ODB)
