@@ -9,34 +9,36 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![placement, flops coloured by unit (r02)](runs/img/r02_place_units.png)
+![routed layout (r08)](runs/img/r08_route.png)
 
 The design is **not signed off**. The table gives each target with the
 figure measured so far, the run that made it and the commit it comes from.
-Flow figures from r06 and r07 come from commit 35e283b (RTL frozen at fa94c73).
-Since then the synthesis script keeps register-array names and the outline
-is set from the frozen values, so the next flow run rebuilds from
-synthesis. Bench figures come from commit 9e2d9ae.
+Flow and sign-off figures come from r08 and s03, the first `make signoff`
+from a clean checkout, at commit 96bd9c1 (RTL frozen at fa94c73). Bench
+figures come from the same run and equal those of commit 9e2d9ae.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | +1.6 ps setup over every mode and corner on the routed, extracted design (sign-off timing) | r07, s02 |
-| hold, SS and FF | no violation | functional hold met at every corner; shift-mode hold -187 ps on 115 endpoints: **open** | s02 |
-| configuration clock | 200 MHz, asynchronous | met after placement (minimum period 2.72 ns) | r01 |
-| full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load` |
-| position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | bench `test=positions` |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | bench |
-| outline | 2:1, north edge long, 54% at the floorplan | core 216.54 x 106.11 um at 54.0%, die 220.86 x 110.43 um | r06, RTL freeze |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r06 |
-| cells | about 50,000 placed | 43,700 after placement; 61,582 after the tree and hold repair (3,763 taps besides) | r03, r06 |
-| scan | full scan on 16 chains | 16,427 flops on 16 chains of 1,026 and 1,027, 6 lockup latches; shift simulation passes on every chain | r06 |
-| clock gating | at least 90% of flops gated | 97.3% | r06 |
-| SLVT share | at most 32% of cells | 1.4% | r06 |
-| idle power | within 15% of full load | 14.5% at SS (7.7% at TT), placed design, ideal clocks | p01 |
-| position-only power | within 35% of full load | 54.9% at SS (50.1% at TT), placed design: **open** | p01 |
-| static IR drop | within 3% per rail | not measured: u_hist_b's VDD is not joined to the grid (**open**) | r07 |
-| routing, DRC, LVS | clean | router: 0 violations; sign-off routing check: one M8 supply short (**open**); no GDS yet, so DRC and LVS not run | r07, s02 |
-| signoff | SIGNOFF PASS | not signed off. Pass: lock, design, bench, coverage, mutants (CI); gatesim, size, equiv, structure, crossings, rtl (s01); corners, parasitics, sdc, constrained, exceptions, placement (s02). Open: slack (shift hold), clocks (slew at TT), electrical, grid, macros, routing. Not run: drc, lvs, power, ir, antenna, record | s01, s02 |
+| core clock | 1.1 GHz (909 ps) at SS | +15.3 ps setup over both modes and every corner, extracted | r08, s03 |
+| hold, SS and FF | no violation | +3.9 ps at FF over both modes, extracted | s03 |
+| configuration clock | 200 MHz, asynchronous | met in sign-off timing, whose worst setup (+15.3 ps) is on `clk`; +2,235 ps on `cfg_clk` after the tree | r08, s03 |
+| full-load throughput | at least 0.95 words per lane cycle | 0.992 | s03, bench `test=full_load` |
+| position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | s03, bench `test=positions` |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s03, bench |
+| outline | 2:1, north edge long, 54% at the floorplan | core 216.54 x 106.11 um at 54.0%, die 220.86 x 110.43 um | r08, RTL freeze |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | s03 |
+| cells | about 50,000 placed | 45,935 synthesized, 60,419 placed after the tree and 6,873 hold buffers | r08, s03 |
+| scan | full scan on 16 chains | 16,415 flops on 16 chains of 1,025 and 1,026, 6 lockup latches; shift simulation passes on every chain | s03 |
+| clock gating | at least 90% of flops gated | 97.4% | s03 |
+| SLVT share | at most 32% of cells | 1.3% | s03 |
+| idle power | within 15% of full load | 23.3% at SS (18.1% at TT), routed: **open** | s03 |
+| position-only power | within 35% of full load | 56.5% at SS (53.6% at TT), routed: **open** | s03 |
+| static IR drop | within 3% per rail | 1.70% (10.7 mV) at SS | s03 |
+| routing, DRC, LVS | clean | router 0 violations, routing and LVS pass; DRC: 36 M7.W.2 markers over the SRAMs in the sampled windows: **open** | r08, s03 |
+| signoff | SIGNOFF PASS | SIGNOFF FAIL. Pass: lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, slack, sdc, constrained, exceptions. Open: crossings (a reset synchronizer's first stage feeds a lockup latch), clocks (one register 68 ps early, one pin 71.8 ps of slew), electrical (11 pins 2% over the slew limit), drc, goals (test=wide), record (no row yet) | s03 |
+
+The flow changes for every open layout item are in commit c7551cd, whose
+run (r09) had not been signed off when these figures were written.
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`. The second review's wide block (32-bit positions and 13 components
