@@ -152,9 +152,9 @@ it.
        component and the start of the next.
      - ``test=wide`` (figure ``bench_wide_words_per_lane_cycle``)
 
-Implementation found two more faults in the design as first written. Both
-changed how a unit is built, not the interface, and each was checked
-against the plan in the same way.
+Implementation found more faults in the design as first written. Each
+changed, or would change, how a unit is built, not the interface, and each
+was checked against the plan in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,12 @@ against the plan in the same way.
        zero unless that group is written, and the port data registers load
        zero while their valid is low.
      - power-ratio run
+   * - Clock-gate enables are not all registered. The clock report on the
+       r07 database finds ``out_ready`` reaching three clock gates and
+       ``reg_req`` one through logic in the same cycle. The plan registers
+       every enable, so that a port keeps its whole budget.
+     - low
+     - Open, since the RTL is frozen. The gating check on the worst of them
+       (from ``out_ready``) meets setup with 73.9 ps to spare at SS on r07, and the
+       port budgets are met in sign-off timing (s03).
+     - clock report (``make clock-report``), sign-off timing
