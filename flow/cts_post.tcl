@@ -77,10 +77,21 @@ foreach entry $::macro_clock_pins {
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    # Beside the leaf buffer, so that the feeding net keeps its length. Placed at the macro,
-    # it stretched a tree net that also clocks a register to 72 ps of slew at TT (runs/s03).
-    set box [$best getBBox]
-    $buffer setLocation [expr {[$box xMax]}] [$box yMin]
+    # Beside the pin, outside the macro and its halo; detailed placement finds the site.
+    # Placed beside the leaf buffer instead, it clocked a register file 150 ps late (r09).
+    set macro_box [[$block findInst $inst_name] getBBox]
+    set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set macro_mid [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+    if { $pin_x < $macro_mid } {
+      set x [expr {[$macro_box xMin] - $halo - [$master getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMax] + $halo}]
+    }
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min($x, [$core xMax] - [$master getWidth]))}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict set macro_buffers $key $net
     puts [format "Clock tree: %s for %s, fed from %s, %.1f um from that leaf's buffer" $name \
@@ -89,6 +100,52 @@ foreach entry $::macro_clock_pins {
   $iterm connect [dict get $macro_buffers $key]
   puts "Clock tree: $inst_name/$pin_name on [[dict get $macro_buffers $key] getName]"
 }
+
+# Registers on feeding nets
+# The tree can hang a register straight on a net that feeds leaf buffers. The macro buffers
+# stretch such a net out to the macro, which slowed that register's clock edge to 72 ps at TT
+# (runs/s03), so each one moves to the nearest leaf below the same net.
+set moved 0
+dict for {key macro_net} $macro_buffers {
+  set feed ""
+  foreach iterm [$macro_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  set registers {}
+  set leaf_buffers {}
+  foreach iterm [$feed getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDFH|DLL)} $master] } {
+      lappend registers $iterm
+    } elseif { [string match BUF* $master] && ![$iterm isOutputSignal] && ![string match clkmacro_* [$inst getName]] } {
+      lappend leaf_buffers $inst
+    }
+  }
+  foreach iterm $registers {
+    set box [[$iterm getInst] getBBox]
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf $leaf_buffers {
+      set leaf_box [$leaf getBBox]
+      set distance [expr {abs([$leaf_box xMin] - [$box xMin]) + abs([$leaf_box yMin] - [$box yMin])}]
+      if { $nearest eq "" || $distance < $nearest_distance } {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    if { $nearest ne "" } {
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      incr moved
+      puts "Clock tree: [[$iterm getInst] getName] moved from [$feed getName] to [[[$nearest findITerm Y] getNet] getName]"
+    }
+  }
+}
+puts "Clock tree: $moved registers moved off the macro buffers' feeding nets"
+
 global_connect
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
