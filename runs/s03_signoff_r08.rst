@@ -83,6 +83,30 @@ The idle ratio was 14.5% on the placed design with ideal clocks (p01). With
 the built tree it rises to 23.3%, since the tree up to the clock gates runs
 in every cycle. Neither power ratio was worked on in this run.
 
+Clock report
+------------
+
+``scripts/clock_report.tcl`` was run afterwards on the same database with
+the flow's SPEF, one corner at a time (late rise arrivals with the SDC's
+derates, ps)::
+
+    Clock clk, SS              count       min      mean       max      skew
+      registers                16384     314.5     390.5     448.0     133.5
+        behind a clock gate    15973     343.1     390.9     448.0     104.9
+        ungated                  411     314.5     375.2     390.1      75.7
+      macros                      12     381.5     390.3     399.5      18.0
+    Clock clk, FF
+      registers                16384     178.6     229.8     263.7      85.1
+      macros                      12     220.0     227.7     236.9      16.8
+    Clock cfg_clk, SS
+      registers                   37     135.7     145.3     159.5      23.8
+
+Of the 460 port registers of ``clk``, ``rst`` is the earliest at SS
+(-76.0 ps from the mean, sign-off read -68 ps with its own extraction);
+three clock gates reached from ``out_ready`` are 79 to 152 ps early, and
+the gate reached from ``reg_req`` is 61 ps ahead of the ``cfg_clk`` mean
+(doc/design_review.rst). The latest port register is 23 ps late at SS.
+
 Causes and fixes
 ----------------
 
