@@ -17,9 +17,10 @@ holds the report lines behind its row.
    r06, "bank 8, chains stitched", global route, +0.06, 0, "+10.0, margin met", 0, not run, "15,626 (68%)", r06_tree_and_global_route.rst
    r07, "bank 8, chains stitched", detailed route, not timed, not timed, not timed, 0, "0 (router)", "15,626 (68%)", r07_detailed_route.rst
    r08, "bank 8, frozen RTL", "GDS, whole sign-off", "+15.3, extracted", 0, "+3.9 at FF, extracted", 0, "0 (router), 36 M7.W.2 (deck, sampled)", "15,518 (67.5%)", r08_first_full_pass.rst
+   r09, "bank 8, frozen RTL", "GDS, whole sign-off", "+9.3, extracted", 0, "+2.7 at FF, extracted", 0, "0 (router), 0 (deck, sampled)", "15,600 (67.9%)", r09_fixes_of_s03.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
-s02_checks_routed.rst (r07) and s03_signoff_r08.rst, the first whole
-``make signoff`` from a clean checkout (r08).
+s02_checks_routed.rst (r07), s03_signoff_r08.rst, the first whole
+``make signoff`` from a clean checkout (r08), and s04_signoff_r09.rst.
 The power estimate on the placed design is p01_placed_power.rst.

@@ -1,0 +1,41 @@
+s04: whole sign-off of r09
+==========================
+
+``signoff run signoff/vsd.toml -j 12 --record`` ran on the r09 database
+and GDS in the working checkout (commit f6bac6b for the flow, the pending
+list of s03), and wrote the first ``runs/signoff.csv``. It took 13 minutes.
+``make own-checks`` followed on the same database. The verdict::
+
+    SIGNOFF FAIL vsd (not signed off): 23 passed; failed: crossings, drc, clocks; open:
+    electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Crossings, DRC and clocks failed only on the pending rows of s03, which no
+longer had anything to hold. The rows were removed, so the same database now
+stands open on electrical and goals alone.
+
+===========  ======================================  ======================================
+check        s03 (r08)                               s04 (r09)
+===========  ======================================  ======================================
+slack        setup +15.3 ps, hold +3.9 ps            setup +9.3 ps, hold +2.7 ps
+clocks       ``rst`` 68 ps early, one pin at 71.8 ps  pass: port skew 30.3 ps, slew 39.7 ps
+crossings    lockup latch on a first stage           pass
+drc          36 M7.W.2 markers (56 of 276 windows)   pass (56 of 276 windows)
+electrical   11 pins, worst 0.3276 ns                27 pins at SS, worst 0.3428 ns
+ir           1.70%                                   1.74%
+power        82.8 mW at SS, full load                83.0 mW at SS, full load
+placed cells 60,419                                  61,196
+others       pass                                    pass (lvs, gatesim, rtl, equiv, mutants,
+                                                     coverage, routing, grid, macros ...)
+goals        test=wide 0.940                         test=wide 0.940
+===========  ======================================  ======================================
+
+The slew misses now sit on data nets. The worst is a net of 96 loads driven
+by one BUFx10 from placement repair (``place8249``), whose routed wire is
+longer than global routing estimated, so the 20% margin did not cover it.
+It reads 0.3558 ns at FF. An engineering-change round of repair_design on
+the routed database is the intended fix. The flow has no such stage that
+has been shown to work yet, so these pins stay open.
+
+Own scripts on r09: scan_shift, sim_4state, check_floorplan (16 chains,
+5 lockup latches), check_gating (97.4% of flops gated) and check_vt (804
+SLVT cells, 1.3%) pass.
