@@ -9,41 +9,45 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout (r08)](runs/img/r08_route.png)
+![routed layout (r09)](runs/img/r09_route.png)
 
 The design is **not signed off**. The table gives each target with the
 figure measured so far, the run that made it and the commit it comes from.
-Flow and sign-off figures come from r08 and s03, the first `make signoff`
-from a clean checkout, at commit 96bd9c1 (RTL frozen at fa94c73). Bench
-figures come from the same run and equal those of commit 9e2d9ae.
+Layout and sign-off figures come from r09 and s04, whose flow is at commit
+f6bac6b (RTL frozen at fa94c73). The first `make signoff` from a clean
+checkout was r08 and s03 at commit 96bd9c1. Power ratios come from s03 and
+bench figures from s04, equal to those of commit 9e2d9ae.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | +15.3 ps setup over both modes and every corner, extracted | r08, s03 |
-| hold, SS and FF | no violation | +3.9 ps at FF over both modes, extracted | s03 |
-| configuration clock | 200 MHz, asynchronous | met in sign-off timing, whose worst setup (+15.3 ps) is on `clk`; +2,235 ps on `cfg_clk` after the tree | r08, s03 |
-| full-load throughput | at least 0.95 words per lane cycle | 0.992 | s03, bench `test=full_load` |
-| position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | s03, bench `test=positions` |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s03, bench |
-| outline | 2:1, north edge long, 54% at the floorplan | core 216.54 x 106.11 um at 54.0%, die 220.86 x 110.43 um | r08, RTL freeze |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | s03 |
-| cells | about 50,000 placed | 45,935 synthesized, 60,419 placed after the tree and 6,873 hold buffers | r08, s03 |
-| scan | full scan on 16 chains | 16,415 flops on 16 chains of 1,025 and 1,026, 6 lockup latches; shift simulation passes on every chain | s03 |
-| clock gating | at least 90% of flops gated | 97.4% | s03 |
-| SLVT share | at most 32% of cells | 1.3% | s03 |
+| core clock | 1.1 GHz (909 ps) at SS | +9.3 ps setup over both modes and every corner, extracted | r09, s04 |
+| hold, SS and FF | no violation | +2.7 ps at FF over both modes, extracted | s04 |
+| configuration clock | 200 MHz, asynchronous | met in sign-off timing, whose worst setup is on `clk` | s04 |
+| full-load throughput | at least 0.95 words per lane cycle | 0.992 | s04, bench `test=full_load` |
+| position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | s04, bench `test=positions` |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s04, bench |
+| outline | 2:1, north edge long, 54% at the floorplan | core 216.54 x 106.11 um at 54.0%, die 220.86 x 110.43 um | r09, RTL freeze |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | s04 |
+| cells | about 50,000 placed | 45,935 synthesized, 61,196 placed after the tree and 2,810 hold buffers | r09, s04 |
+| scan | full scan on 16 chains | 16,415 flops on 16 chains of 1,025 to 1,027, 5 lockup latches; shift simulation passes on every chain | s04 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 39.7 ps, 30.3 ps | s04 |
+| clock gating | at least 90% of flops gated | 97.4% | s04 |
+| SLVT share | at most 32% of cells | 1.3% | s04 |
 | idle power | within 15% of full load | 23.3% at SS (18.1% at TT), routed: **open** | s03 |
 | position-only power | within 35% of full load | 56.5% at SS (53.6% at TT), routed: **open** | s03 |
-| static IR drop | within 3% per rail | 1.70% (10.7 mV) at SS | s03 |
-| routing, DRC, LVS | clean | router 0 violations, routing and LVS pass; DRC: 36 M7.W.2 markers over the SRAMs in the sampled windows: **open** | r08, s03 |
-| signoff | SIGNOFF PASS | SIGNOFF FAIL. Pass: lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, placement, macros, grid, routing, power, ir, lvs, corners, parasitics, slack, sdc, constrained, exceptions. Open: crossings (a reset synchronizer's first stage feeds a lockup latch), clocks (one register 68 ps early, one pin 71.8 ps of slew), electrical (11 pins 2% over the slew limit), drc, goals (test=wide), record (no row yet) | s03 |
-
-The flow changes for every open layout item are in commit c7551cd, whose
-run (r09) had not been signed off when these figures were written.
+| static IR drop | within 3% per rail | 1.74% (11.0 mV) at SS | s04 |
+| routing, DRC, LVS | clean | router 0 violations; routing, DRC (56 of 276 windows) and LVS pass | r09, s04 |
+| electrical | Liberty slew limit 0.32 ns | 27 data pins over at SS, worst 0.3428 ns: **open** | s04 |
+| signoff | SIGNOFF PASS | SIGNOFF FAIL, not signed off. Crossings, DRC and clocks failed only on pending rows of s03 that had nothing left to hold, and those rows are removed. Electrical (27 slews) and goals (test=wide 0.940 against 0.95) are open. Every other check passes or has nothing to judge | s04 |
 
 Open items are listed in `signoff/pending` and in the run records under
 `runs/`. The second review's wide block (32-bit positions and 13 components
 at width 10) reaches 0.940 against 0.95 and stays open
-(doc/design_review.rst).
+(doc/design_review.rst). Both power ratios are open and need RTL work on
+the per-vertex path and the clock tree above the gates. Four clock-gate
+enables are reached from `out_ready` and `reg_req` in the same cycle,
+against the plan (doc/design_review.rst). The flow has no engineering-change
+stage that has been shown to work, so the last slews stay open.
 
 ## Test command
 
