@@ -39,3 +39,17 @@ has been shown to work yet, so these pins stay open.
 Own scripts on r09: scan_shift, sim_4state, check_floorplan (16 chains,
 5 lockup latches), check_gating (97.4% of flops gated) and check_vt (804
 SLVT cells, 1.3%) pass.
+
+scripts/power_ratio.sh on r09 with the flow's SPEF (cells only, the macros
+left out)::
+
+    workload    window ns   cycles  SS cells mW   SS leak mW  TT cells mW
+    full_load      2638.0     2902      18.1493       1.0150      21.1611
+    positions      1375.0     1513       9.9886       1.1172      11.0259
+    idle           2727.0     3000       4.1169       1.1973       3.7092
+
+    idle / full_load at SS: 22.7% (target at most 15%, TT 17.5%): FAIL
+    positions / full_load at SS: 55.0% (target at most 35%, TT 52.1%): FAIL
+
+Both ratios stay open (23.3% and 56.5% on r08). No change of this run
+aimed at them.

@@ -15,8 +15,8 @@ The design is **not signed off**. The table gives each target with the
 figure measured so far, the run that made it and the commit it comes from.
 Layout and sign-off figures come from r09 and s04, whose flow is at commit
 f6bac6b (RTL frozen at fa94c73). The first `make signoff` from a clean
-checkout was r08 and s03 at commit 96bd9c1. Power ratios come from s03 and
-bench figures from s04, equal to those of commit 9e2d9ae.
+checkout was r08 and s03 at commit 96bd9c1. Bench figures come from s04
+and equal those of commit 9e2d9ae.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,8 +33,8 @@ bench figures from s04, equal to those of commit 9e2d9ae.
 | clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 39.7 ps, 30.3 ps | s04 |
 | clock gating | at least 90% of flops gated | 97.4% | s04 |
 | SLVT share | at most 32% of cells | 1.3% | s04 |
-| idle power | within 15% of full load | 23.3% at SS (18.1% at TT), routed: **open** | s03 |
-| position-only power | within 35% of full load | 56.5% at SS (53.6% at TT), routed: **open** | s03 |
+| idle power | within 15% of full load | 22.7% at SS (17.5% at TT), routed: **open** | s04 |
+| position-only power | within 35% of full load | 55.0% at SS (52.1% at TT), routed: **open** | s04 |
 | static IR drop | within 3% per rail | 1.74% (11.0 mV) at SS | s04 |
 | routing, DRC, LVS | clean | router 0 violations; routing, DRC (56 of 276 windows) and LVS pass | r09, s04 |
 | electrical | Liberty slew limit 0.32 ns | 27 data pins over at SS, worst 0.3428 ns: **open** | s04 |
