@@ -53,3 +53,21 @@ left out)::
 
 Both ratios stay open (23.3% and 56.5% on r08). No change of this run
 aimed at them.
+
+The clock report (``make clock-report``, flow's SPEF, one corner a
+session, late rise arrivals in ps)::
+
+    Clock clk, SS              count       min      mean       max      skew
+      registers                16384     309.8     366.1     409.5      99.7
+        ungated                  411     349.9     366.6     387.7      37.8
+      macros                      12     378.1     381.0     385.0       6.9
+    Clock clk, FF
+      registers                16384     182.4     215.1     239.1      56.7
+      macros                      12     217.4     222.3     227.2       9.8
+
+The macros now arrive within 15 ps of the register mean at SS (r08: the
+mean equal, but spread over 18 ps). The registers on port paths lie
+between -31.4 and +12.8 ps of the mean at SS. The four clock gates that
+``out_ready`` reaches are 101 to 130 ps early, and the one that ``reg_req``
+reaches 74 ps (doc/design_review.rst). The own-checks target fails on the
+two power ratios only.
