@@ -65,8 +65,8 @@ session, late rise arrivals in ps)::
       registers                16384     182.4     215.1     239.1      56.7
       macros                      12     217.4     222.3     227.2       9.8
 
-The macros now arrive within 15 ps of the register mean at SS (r08: the
-mean equal, but spread over 18 ps). The registers on port paths lie
+The macros arrive 15 ps after the register mean at SS, within 6.9 ps of
+each other (r08: at the mean, spread over 18 ps). The registers on port paths lie
 between -31.4 and +12.8 ps of the mean at SS. The four clock gates that
 ``out_ready`` reaches are 101 to 130 ps early, and the one that ``reg_req``
 reaches 74 ps (doc/design_review.rst). The own-checks target fails on the
