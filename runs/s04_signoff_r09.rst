@@ -10,8 +10,11 @@ list of s03), and wrote the first ``runs/signoff.csv``. It took 13 minutes.
     electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Crossings, DRC and clocks failed only on the pending rows of s03, which no
-longer had anything to hold. The rows were removed, so the same database now
-stands open on electrical and goals alone.
+longer had anything to hold. With those rows removed, a second whole run on
+the same database (``--out build/signoff/vsd-open``, 7 cores) gave::
+
+    SIGNOFF OPEN vsd (not signed off): 27 passed; open: electrical, goals; not applicable:
+    frozen, antenna, rebuilt, levels, faults
 
 ===========  ======================================  ======================================
 check        s03 (r08)                               s04 (r09)
