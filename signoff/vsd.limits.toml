@@ -81,3 +81,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_words_per_lane_cycle"
 min = 0.95
+
+# outline fixed at RTL freeze: die 220.86 x 110.43 um (core 216.54 x 106.11 um at 54%, 2:1)
+[[goal]]
+figure = "die_area_um2"
+max = 24390.0
