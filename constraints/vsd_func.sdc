@@ -25,6 +25,10 @@ if {!$scan_free} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
+# Repair splits wide nets at this fanout. Left to slew alone, it drove a net of 96 loads from
+# one BUFx10, whose routed wire then missed the slew limit.
+set_max_fanout 32 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

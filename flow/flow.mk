@@ -36,7 +36,8 @@ FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 # ORFS decides by file dates, which a fresh checkout resets. Each stage keeps a hash of its inputs
 # and of the stage before it in a stamp file, and ORFS is only called, through its do- targets,
 # when that hash has changed or the stage's database is missing.
-flow_hash = $(shell (echo '$(1) $(FLOW_DONT_USE) $(FLOW_ARGS)'; cat $(2) /dev/null) | sha256sum | cut -c1-32)
+# Paths are hashed relative to the checkout, so that a checkout elsewhere reuses its stages.
+flow_hash = $(shell (echo '$(subst $(FLOW_ROOT)/,,$(1)) $(FLOW_DONT_USE) $(FLOW_ARGS)'; cat $(2) /dev/null) | sha256sum | cut -c1-32)
 SYNTH_HASH := $(call flow_hash,synth $(FLOW_RTL) $(call config_before,Floorplan),$(SYNTH_INPUTS))
 FLOORPLAN_HASH := $(call flow_hash,floorplan $(SYNTH_HASH) $(call config_before,Clock tree),$(FLOORPLAN_INPUTS))
 GPL_HASH := $(call flow_hash,gpl $(FLOORPLAN_HASH),$(GPL_INPUTS))
