@@ -85,8 +85,10 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 # The macros' 50 ps input hold is in their view, so the margin covers only the step from
 # placement estimates to extracted wires at the fast corner. Global route repairs hold again
-# with the same margin.
-export HOLD_SLACK_MARGIN = 10
+# with the same margin. At 10 ps, 10,208 of the 11,401 endpoints inside the margin at FF were
+# scan inputs, whose short local wires change little from estimate to extraction, and repair
+# stopped at its buffer limit (runs/r10).
+export HOLD_SLACK_MARGIN = 5
 
 # Global route
 # ASAP7 has no antenna rules, so there is nothing to repair.
