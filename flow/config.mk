@@ -20,7 +20,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries and corners
-export ASAP7_USE_VT = LVT SLVT
+# RVT is loaded for leakage recovery after the tree only (flow/vt_recover.tcl), so synthesis
+# keeps to LVT and SLVT.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -37,7 +39,7 @@ export ABC_AREA = 0
 export VSD_ICG_MAP = $(VSD_ROOT)/flow/vsd_icg_map.v
 export VSD_ICG_CELL = ICGx1_ASAP7_75t_L
 export VSD_ICG_MIN_FLOPS = 4
-export VSD_SYNTH_DONT_USE = *_ASAP7_75t_SL
+export VSD_SYNTH_DONT_USE = *_ASAP7_75t_SL *_ASAP7_75t_R
 
 # Floorplan
 export VSD_CORE_UTILIZATION = 54
@@ -80,9 +82,11 @@ export PRE_CTS_TCL = $(VSD_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(VSD_ROOT)/flow/cts_post.tcl
 export VSD_FUNC_SDC = $(VSD_ROOT)/constraints/vsd_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 20
+export VSD_VT_RECOVER = $(VSD_ROOT)/flow/vt_recover.tcl
+# The registers sit one to three clock gates below the root, so the builder balances the
+# number of levels across the gated and the free branches.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 20 -buf_list BUFx12_ASAP7_75t_L -balance_levels
 # The macros' 50 ps input hold is in their view, so the margin covers only the step from
 # placement estimates to extracted wires at the fast corner. Global route repairs hold again
 # with the same margin.

@@ -51,15 +51,14 @@ foreach entry $::macro_clock_pins {
     dict set hung $root_name [tree_leaves [$block findNet $root_name]]
   }
   set leaves [dict get $hung $root_name]
-  if { ![llength $leaves] } {
-    error "cts: no register leaf below $root_name for $inst_name/$pin_name"
-  }
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set pin_box [$iterm getBBox]
   set key "$inst_name $root_name"
   if { ![dict exists $macro_buffers $key] } {
+    # A gate that clocks nothing but macros has no leaf, and its own output feeds the buffer.
     set best ""
     set best_distance 0
+    set feed [$block findNet $root_name]
     foreach leaf $leaves {
       lassign $leaf net buffer
       set box [$buffer getBBox]
@@ -69,9 +68,14 @@ foreach entry $::macro_clock_pins {
         set best_distance $distance
       }
     }
-    set feed [[$best findITerm A] getNet]
-    set name "clkmacro_[dict size $macro_buffers]_$root_name"
-    set master [$best getMaster]
+    if { $best ne "" } {
+      set feed [[$best findITerm A] getNet]
+    }
+    set name "clkmacro_[dict size $macro_buffers]_[regsub -all {[^A-Za-z0-9_]} $root_name _]"
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    if { $best ne "" } {
+      set master [$best getMaster]
+    }
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $feed
     set net [odb::dbNet_create $block "${name}_net"]
@@ -238,6 +242,7 @@ puts "Clock tree: [dict size $port_clock_pins] port registers, $skew_buffers ske
 # other repair. Every macro input needs about 50 ps of hold, several plain buffers' worth, and
 # with buffers alone the repair reached its buffer limit.
 repair_timing_helper -setup
+source $::env(VSD_VT_RECOVER)
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
 

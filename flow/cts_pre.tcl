@@ -34,9 +34,11 @@ proc split_groups {sinks span size} {
                  [split_groups [lrange $sorted $half end] $span $size]]
 }
 
+# The architectural gates (u_gate_*) each stand at the centre of their own subtree, which the
+# tree builder buffers, so they are not split.
 set gates {}
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] && ![string match *u_gate_* [$inst getName]] } {
     lappend gates $inst
   }
 }
@@ -102,11 +104,21 @@ foreach inst [$block getInsts] {
     if { $net eq "NULL" } {
       continue
     }
+    # on a clock port, or behind a clock gate
+    set on_clock 0
     foreach bterm [$net getBTerms] {
       if { [$bterm getName] in {clk cfg_clk} } {
-        lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-        $iterm disconnect
+        set on_clock 1
       }
+    }
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+        set on_clock 1
+      }
+    }
+    if { $on_clock } {
+      lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
     }
   }
 }
