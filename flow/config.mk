@@ -89,8 +89,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -sink_clustering_max_diameter 20 -buf_list BUFx12_ASAP7_75t_L -balance_levels
 # The macros' 50 ps input hold is in their view, so the margin covers only the step from
 # placement estimates to extracted wires at the fast corner. Global route repairs hold again
-# with the same margin.
-export HOLD_SLACK_MARGIN = 10
+# with the same margin. At 10 ps, 10,208 of the 11,401 endpoints inside the margin at FF were
+# scan inputs, whose short local wires change little from estimate to extraction, and repair
+# stopped at its buffer limit (runs/r10).
+export HOLD_SLACK_MARGIN = 5
 
 # Global route
 # ASAP7 has no antenna rules, so there is nothing to repair.
