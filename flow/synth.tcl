@@ -33,6 +33,9 @@ opt -purge
 # Clock gates from register enables
 # Every enable that holds at least VSD_ICG_MIN_FLOPS flops gets its own gate. The test pin is tied
 # low here and moved to scan_en by the scan step, after the gates exist in the database.
+# A register that the RTL marks vsd_keep_mux keeps its enable as a data mux. Its select comes from
+# a port in the same cycle, which must not reach a gate enable.
+dffunmap -ce-only a:vsd_keep_mux %ci1 t:*DFF* %i
 clockgate -pos $::env(VSD_ICG_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(VSD_ICG_MIN_FLOPS)
 
 # Flops and latches
