@@ -246,6 +246,30 @@ source $::env(VSD_VT_RECOVER)
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
 
+# Hold mending
+# Repair can leave a few endpoints short (RSZ-0064). In r10 the first stage of the request
+# synchronizer, a crossing that the shift mode times, stayed at -84 ps. Each endpoint that still
+# misses hold gets a delay cell at its pin, one a round, until it meets hold.
+set mended 0
+for {set round 0} {$round < 6} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend short [get_property $path_end endpoint]
+  }
+  if { ![llength $short] } {
+    break
+  }
+  foreach pin $short {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name holdmend_$mended -net_name holdmend_$mended
+    incr mended
+  }
+  estimate_parasitics -placement
+}
+puts "Hold mending: $mended delay cells, worst hold [sta::worst_slack -min] ps"
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
