@@ -260,7 +260,11 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
   foreach pin $short {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set inst [sta::sta_to_db_inst [get_cells -quiet -of_objects $pin]]
+    if { $inst eq "NULL" || $inst eq "" } {
+      continue
+    }
+    set box [$inst getBBox]
     insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
       -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
       -buffer_name holdmend_$mended -net_name holdmend_$mended
