@@ -54,7 +54,8 @@ Position loop
 ~~~~~~~~~~~~~
 
 The predictor takes a vertex when its residuals, its reference beat and a
-block buffer for its block are all present. Nothing after that stalls.
+block buffer for its block are all present and its clock gate is open.
+Nothing after that stalls.
 
 ======  =================================================================================
 Cycle   Vertex ``v``
@@ -62,27 +63,148 @@ Cycle   Vertex ``v``
 0       The input register holds the distances, predictor, residuals and ``v``'s own
         index. The addresses ``(index - d) mod 128`` go to ``u_hist_a``, ``u_hist_b`` and
         ``u_hist_c``, one operand each, for every used and valid distance above 4.
-        Validity and bypass selects are registered.
-1       Read data arrives. Each operand is taken from its macro or from the four most
-        recent vertices in flops. A carry-save adder forms ``a + b + ~c + r`` with a carry
-        in of 1, and a 16-bit carry-propagate adder closes it into the position register.
-2       ``v`` is written to all three history macros at ``index mod 128``. If ``v`` is
-        the fourth of its row, or no vertex is in cycle 1 behind it, the row is written
-        to the block buffer from the three row flops and the position register.
+        Validity and the bypass selects are registered.
+1       Read data arrives. Each operand is taken from its macro or from one of the four
+        ring entries. A carry-save adder forms ``a + b + ~c + r`` with a carry in of 1,
+        and a 16-bit carry-propagate adder closes it into ring entry ``index mod 4``.
+2       ``v`` is written from its ring entry to all three history macros at
+        ``index mod 128``. If ``v`` is the fourth of its row, or no vertex is in cycle 1
+        behind it, the row is written to the block buffer from the four ring entries.
 ======  =================================================================================
 
-The loop is the position register, the bypass select, the carry-save adder
-and the carry-propagate adder. For predictor 1 the ``b`` and ``c`` operands
-are forced to 0, and ``~0 + 1`` vanishes modulo 2^16, so the same adder
-serves every predictor.
+The loop is a ring entry, the bypass select, the carry-save adder and the
+carry-propagate adder. For predictor 1 the ``b`` and ``c`` operands are
+forced to 0, and ``~0 + 1`` vanishes modulo 2^16, so the same adder serves
+every predictor.
 
-A row holds four vertices. If vertex ``4k`` enters cycle 0 in cycle ``t``
-and the others follow back to back, vertex ``4k+3`` is in its cycle 2 in
-cycle ``t+5`` and the row is written then. Vertex ``4k`` thus reaches the
-block buffer in its sixth cycle, which meets the limit of six. When a bubble
-follows a vertex, its partial row is written in that vertex's cycle 2 and
-written again as the row fills, so no vertex waits longer. An assertion in
-``vsd_pos_pred`` checks the six cycles on every vertex in every bench run.
+Ring of recent vertices
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The four newest vertices sit in a ring of four 48-bit entries. Vertex
+``index`` is written into entry ``index mod 4`` at the end of its cycle 1,
+so the low two bits of the index are the write pointer and one entry (48
+flops) loads per vertex. The shift register that the ring replaces loaded
+all 192 flops on every vertex. When ``v`` is in cycle 1, the entries hold
+exactly the vertices 1 to 4 back, because each of those left cycle 1 at
+least one cycle earlier.
+
+The vertex ``d`` back has the index ``index - d``, so the bypass finds it in
+entry ``(index - d) mod 4``, which is the low two bits of the history
+address that we compute for ``d`` anyway. The entry is decoded to a one-hot
+select before the input register and registered with it. Cycle 1 therefore
+sees the same five-way AND-OR (the macro and four flop sources) as before,
+and nothing is added to the loop. For ``v`` with index 37, which will be
+written into entry 1:
+
+========  ======  =====
+Distance  Vertex  Entry
+========  ======  =====
+1         36      0
+2         35      3
+3         34      2
+4         33      1
+========  ======  =====
+
+Distance 4 names the entry that ``v`` itself overwrites. It is read during
+cycle 1 and written at the edge that ends it, so the operand is still vertex
+33.
+
+Rows
+^^^^
+
+A block has 32 position vertices and the index counts position vertices
+since reset, so ``index mod 32`` is the vertex's place in its block and
+``index mod 4`` its place in its row. A row is then simply the four ring
+entries in order, and the separate vertex counter is gone. An assertion
+checks that every vertex marked last in its block has ``index mod 32 = 31``.
+In a partial row the entries above the newest vertex still hold the previous
+row and are written with it, which keeps the row bus still between writes.
+They never reach ``out_data``, because the row is written again as it fills
+and a block is released only after its last row.
+
+If vertex ``4k`` enters cycle 0 in cycle ``t`` and the others follow back to
+back, vertex ``4k+3`` is in its cycle 2 in cycle ``t+5`` and the row is
+written then. Vertex ``4k`` thus reaches the block buffer in its sixth
+cycle, which meets the limit of six. When a bubble follows a vertex, its
+partial row is written in that vertex's cycle 2 and written again as the row
+fills, so no vertex waits longer. An assertion in ``vsd_pos_pred`` checks
+the six cycles on every vertex in every bench run.
+
+Loads and idle buses
+^^^^^^^^^^^^^^^^^^^^
+
+Every register of the predictor and the reference port loads only in a
+cycle in which its own stage holds a vertex or a beat:
+
+* the cycle 0 fields on a take, and a history address only when that
+  operand is read from its macro
+* the cycle 1 register when cycle 0 is valid
+* one ring entry and the cycle 2 register when cycle 1 is valid
+* a skid entry of the reference port only when a beat goes into the skid,
+  and the head register when it takes a beat
+
+In the bubbles between vertices the history read addresses, the history
+write address and data, and the row data into the block buffers keep their
+last values. The history macros' read and write enables are low in every
+cycle that does not read or write them. The port register of ``ref_`` is
+the one exception. It loads in every cycle with ``ref_ready`` high and is
+zero when ``ref_valid`` is low, because a load enable taken from
+``ref_valid`` would put that port input on a clock-gate enable in the same
+cycle.
+
+Clock gates
+^^^^^^^^^^^
+
+The predictor and the reference port each have one architectural gate, a
+``vsd_icg`` instance with ``scan_en`` on its test input. Each enable is a
+flop set in the cycle before the gated registers can load. The valid bits,
+counters, history enables and the port register stay on the unit's clock,
+so a reset needs neither gate open.
+
+===============  ===========  ===================================================  ====================================
+Gate             Enable flop  Set for the next cycle when                          Registers
+===============  ===========  ===================================================  ====================================
+``u_gate_pred``  ``pred_on``  a vertex is offered (``pv_valid`` and ``rv_valid``,  cycle 0 fields and history
+                              both flops) or a vertex is in cycle 0                addresses, cycle 1 register, ring,
+                                                                                   cycle 2 register
+``u_gate_ref``   ``ref_on``   a beat is accepted at the port, the port register    skid entries and head register
+                              holds a beat, or the skid is not empty
+===============  ===========  ===================================================  ====================================
+
+For ``u_gate_pred`` we check each stage at the earliest cycle it can load.
+A cycle 0 register loads at the end of a take, and the take itself requires
+``pred_on``, so it cannot load into a shut gate. The cycle 1 register loads
+one cycle after a take, and the take's cycle had an offer, so the gate is
+open. A ring entry and the cycle 2 register load two cycles after a take,
+when cycle 0 was valid in the cycle before, so the gate is open again.
+Because the take waits for ``pred_on``, a vertex offered while the gate is
+shut waits one cycle before its cycle 0. The offer term keeps the gate open
+through a stream, and the cycle 0 term keeps it open over a one-cycle gap,
+so only a pause of two cycles or more costs that cycle. The wait comes
+before cycle 0, so the latency and the rule that nothing stalls after cycle
+0 are untouched.
+
+For ``u_gate_ref``, the skid and head load only in a cycle in which the port
+register holds a beat or the skid holds one. A beat in the port register was
+accepted in the cycle before, and a beat in the skid was either there in
+the cycle before or pushed from the port register then, so ``ref_on`` is
+already set in each case. ``ref_valid`` reaches ``ref_on`` only through its
+D input, as it reaches ``port_valid``.
+
+These changes answer the power ratios of the routed block (s04 on r09).
+Position-only standard-cell power there is 9.99 mW, 55.0% of the 18.15 mW
+full load against 35%, and idle is 22.7% against 15%. On the placed design
+(runs/p01) the per-vertex path costs about 25% of full load against the 15%
+budgeted here, and the predictor alone takes 1.50 mW in the position-only
+run (0.82 mW at full load) and the reference port 0.21 mW. The ring removes
+three of every four flop loads of the recent vertices. Held buses stop the
+history address and data nets and the row bus, with their hold buffers, from
+toggling on bubbles. The gates matter most for the clock tree. Comparing
+s04 with runs/p01, the tree costs about 2.4 mW at idle and 6.4 mW at full
+load, because every synthesized gate is a leaf and the tree down to its
+clock pin toggles in every cycle. Behind ``u_gate_pred`` and ``u_gate_ref``
+the predictor's leaf gates and the tree below them stop whenever no vertex
+or beat is in flight.
 
 Bit-plane decoder
 ~~~~~~~~~~~~~~~~~
