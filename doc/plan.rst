@@ -164,9 +164,9 @@ so a reset needs neither gate open.
 ===============  ===========  ===================================================  ====================================
 Gate             Enable flop  Set for the next cycle when                          Registers
 ===============  ===========  ===================================================  ====================================
-``u_gate_pred``  ``pred_on``  a vertex is offered (``pv_valid`` and ``rv_valid``,  cycle 0 fields and history
-                              both flops) or a vertex is in cycle 0                addresses, cycle 1 register, ring,
-                                                                                   cycle 2 register
+``u_gate_pred``  ``pred_on``  a vertex is offered with a free block buffer         cycle 0 fields and history
+                              (``pv_valid``, ``rv_valid`` and ``pos_enable``, all  addresses, cycle 1 register, ring,
+                              from flops) or a vertex is in cycle 0                cycle 2 register
 ``u_gate_ref``   ``ref_on``   a beat is accepted at the port, the port register    skid entries and head register
                               holds a beat, or the skid is not empty
 ===============  ===========  ===================================================  ====================================

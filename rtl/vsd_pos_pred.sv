@@ -1,11 +1,11 @@
 // Position predictor, one vertex per cycle.
 // A vertex is taken together with its reference beat and enters the input
-// register (cycle 0) with its history read addresses and operand selects
-// already decoded. In cycle 1 each operand comes from a history macro or
-// from the four newest vertices in flops, and a + b + ~c + r + 1 is reduced
-// by carry-save adders and one 16-bit add per axis into the position
-// register. In cycle 2 the vertex is written to the three history copies
-// and its row, partial or full, goes to the block buffer.
+// register (cycle 0) with its history read addresses and one-hot operand
+// selects already decoded. In cycle 1 each operand comes from a history macro
+// or from a ring of the four newest vertices, and a + b + ~c + r + 1 is
+// reduced per axis into ring entry index mod 4. In cycle 2 the vertex goes from
+// that entry to the three history copies, and its row, partial or full, goes
+// to the block buffer.
 
 module vsd_pos_pred (
   input  logic         clk,
@@ -28,22 +28,47 @@ module vsd_pos_pred (
   output logic         pw_done,
   output logic         dist_err,
   output logic         pred_err,
+  input  logic         test_en,
   output logic         empty
 );
 
   // take
+  logic offer;
   logic take;
+  logic pred_on;
 
-  assign take = pv_valid & rv_valid & pos_enable;
+  assign offer = pv_valid & rv_valid & pos_enable;
+  assign take = offer & pred_on;
   assign pv_ready = take;
   assign rv_ready = take;
   assign pos_take = take;
 
+  // predictor gate
+  // A take waits for pred_on, so a vertex offered after a pause of two cycles
+  // or more enters a cycle late. The enable is then a flop, and every stage
+  // behind the gate loads only while it is open.
+  logic c0_valid;
+  logic gclk;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      pred_on <= 1'b0;
+    else
+      pred_on <= offer | c0_valid;
+  end
+
+  vsd_icg u_gate_pred (
+    .clk     (clk),
+    .en      (pred_on),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
   // vertex counters
-  // seen saturates at 128, which is the longest distance.
+  // seen saturates at 128, which is the longest distance. A block has 32
+  // vertices, so slot[4:0] is also the vertex's place in its block.
   logic [6:0] slot;
   logic [7:0] seen;
-  logic [4:0] vertex;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -57,13 +82,6 @@ module vsd_pos_pred (
       seen <= '0;
     else if (take & ~seen[7])
       seen <= seen + 8'd1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      vertex <= '0;
-    else if (take)
-      vertex <= pv_last ? 5'd0 : vertex + 5'd1;
   end
 
   // distance checks
@@ -83,12 +101,17 @@ module vsd_pos_pred (
   assign live_bc = use_bc & ~dist_bad;
 
   // operand sources
-  // Bits 3:0 pick the vertex 1 to 4 back from flops, bit 4 the history macro.
-  function automatic logic [4:0] source(input logic [7:0] distance, input logic live);
-    source[0] = live & (distance == 8'd1);
-    source[1] = live & (distance == 8'd2);
-    source[2] = live & (distance == 8'd3);
-    source[3] = live & (distance == 8'd4);
+  // Bits 3:0 pick a ring entry, bit 4 the history macro. The vertex d back
+  // sits in entry (slot - d) mod 4.
+  function automatic logic [4:0] source(input logic [7:0] distance, input logic live,
+                                        input logic [1:0] pointer);
+    logic       near;
+    logic [1:0] entry;
+
+    near = live & (distance <= 8'd4);
+    entry = pointer - distance[1:0];
+    for (int e = 0; e < 4; e++)
+      source[e] = near & (entry == 2'(e));
     source[4] = live & (distance > 8'd4);
   endfunction
 
@@ -96,18 +119,16 @@ module vsd_pos_pred (
   logic [4:0] source_b;
   logic [4:0] source_c;
 
-  assign source_a = source(rv_da, live_a);
-  assign source_b = source(rv_db, live_bc);
-  assign source_c = source(rv_dc, live_bc);
+  assign source_a = source(rv_da, live_a, slot[1:0]);
+  assign source_b = source(rv_db, live_bc, slot[1:0]);
+  assign source_c = source(rv_dc, live_bc, slot[1:0]);
 
   // cycle 0 register
-  logic        c0_valid;
   logic [47:0] s0_res;
   logic [3:0]  s0_near_a;
   logic [3:0]  s0_near_b;
   logic [3:0]  s0_near_c;
   logic [6:0]  s0_slot;
-  logic [4:0]  s0_vertex;
   logic        s0_last;
   logic        s0_dist_bad;
   logic        s0_pred_bad;
@@ -121,14 +142,13 @@ module vsd_pos_pred (
       c0_valid <= take;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (take) begin
       s0_res <= pv_res;
       s0_near_a <= source_a[3:0];
       s0_near_b <= source_b[3:0];
       s0_near_c <= source_c[3:0];
       s0_slot <= slot;
-      s0_vertex <= vertex;
       s0_last <= pv_last;
       s0_dist_bad <= dist_bad;
       s0_pred_bad <= pred_bad;
@@ -144,7 +164,7 @@ module vsd_pos_pred (
 
   // A slot is 128 vertices long, so 7-bit arithmetic takes a distance of
   // 128 to the vertex's own slot, which still holds that older vertex.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (take & source_a[4])
       hist_raddr[0] <= slot - rv_da[6:0];
     if (take & source_b[4])
@@ -163,7 +183,6 @@ module vsd_pos_pred (
   logic [4:0]  s1_source_b;
   logic [4:0]  s1_source_c;
   logic [6:0]  s1_slot;
-  logic [4:0]  s1_vertex;
   logic        s1_last;
 
   always_ff @(posedge clk) begin
@@ -173,14 +192,13 @@ module vsd_pos_pred (
       c1_valid <= c0_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (c0_valid) begin
       s1_res <= s0_res;
       s1_source_a <= {hist_ren[0], s0_near_a};
       s1_source_b <= {hist_ren[1], s0_near_b};
       s1_source_c <= {hist_ren[2], s0_near_c};
       s1_slot <= s0_slot;
-      s1_vertex <= s0_vertex;
       s1_last <= s0_last;
     end
   end
@@ -188,8 +206,11 @@ module vsd_pos_pred (
   // history macros
   logic        c2_valid;
   logic [6:0]  s2_slot;
-  logic [47:0] position;
+  logic [47:0] ring [4];
+  logic [47:0] newest;
   logic [63:0] hist_rdata [3];
+
+  assign newest = ring[s2_slot[1:0]];
 
   vsd_rf_128x64 u_hist_a (
     .clk   (clk),
@@ -198,7 +219,7 @@ module vsd_pos_pred (
     .rdata (hist_rdata[0]),
     .wen   (c2_valid),
     .waddr (s2_slot),
-    .wdata ({16'd0, position}),
+    .wdata ({16'd0, newest}),
     .wmask ({16'd0, {48{1'b1}}})
   );
 
@@ -209,7 +230,7 @@ module vsd_pos_pred (
     .rdata (hist_rdata[1]),
     .wen   (c2_valid),
     .waddr (s2_slot),
-    .wdata ({16'd0, position}),
+    .wdata ({16'd0, newest}),
     .wmask ({16'd0, {48{1'b1}}})
   );
 
@@ -220,30 +241,28 @@ module vsd_pos_pred (
     .rdata (hist_rdata[2]),
     .wen   (c2_valid),
     .waddr (s2_slot),
-    .wdata ({16'd0, position}),
+    .wdata ({16'd0, newest}),
     .wmask ({16'd0, {48{1'b1}}})
   );
 
   // bypass select
-  // position is the vertex 1 back, recent[0..2] the vertices 2 to 4 back.
-  logic [47:0] recent [3];
   logic [47:0] operand_a;
   logic [47:0] operand_b;
   logic [47:0] operand_c;
 
   function automatic logic [47:0] pick(input logic [4:0] sel, input logic [47:0] memory,
-                                       input logic [47:0] back1, input logic [47:0] back2,
-                                       input logic [47:0] back3, input logic [47:0] back4);
+                                       input logic [47:0] entry0, input logic [47:0] entry1,
+                                       input logic [47:0] entry2, input logic [47:0] entry3);
     pick = ({48{sel[4]}} & memory)
-         | ({48{sel[0]}} & back1)
-         | ({48{sel[1]}} & back2)
-         | ({48{sel[2]}} & back3)
-         | ({48{sel[3]}} & back4);
+         | ({48{sel[0]}} & entry0)
+         | ({48{sel[1]}} & entry1)
+         | ({48{sel[2]}} & entry2)
+         | ({48{sel[3]}} & entry3);
   endfunction
 
-  assign operand_a = pick(s1_source_a, hist_rdata[0][47:0], position, recent[0], recent[1], recent[2]);
-  assign operand_b = pick(s1_source_b, hist_rdata[1][47:0], position, recent[0], recent[1], recent[2]);
-  assign operand_c = pick(s1_source_c, hist_rdata[2][47:0], position, recent[0], recent[1], recent[2]);
+  assign operand_a = pick(s1_source_a, hist_rdata[0][47:0], ring[0], ring[1], ring[2], ring[3]);
+  assign operand_b = pick(s1_source_b, hist_rdata[1][47:0], ring[0], ring[1], ring[2], ring[3]);
+  assign operand_c = pick(s1_source_c, hist_rdata[2][47:0], ring[0], ring[1], ring[2], ring[3]);
 
   // carry-save and carry-propagate add
   // The +1 that completes -c goes into the free low bit of the first carry
@@ -297,19 +316,21 @@ module vsd_pos_pred (
     assign position_next[16 * axis +: 16] = propagate_level[0] ^ {generate_level[4][14:0], 1'b0};
   end
 
-  // position register and recent vertices
-  always_ff @(posedge clk) begin
-    if (c1_valid) begin
-      position <= position_next;
-      recent[0] <= position;
-      recent[1] <= recent[0];
-      recent[2] <= recent[1];
+  // ring of the four newest vertices
+  // Only the entry at the write pointer loads, so a vertex costs 48 flops.
+  logic [1:0] ring_write;
+
+  assign ring_write = s1_slot[1:0];
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (c1_valid & (ring_write == 2'(e)))
+        ring[e] <= position_next;
     end
   end
 
   // cycle 2 register
-  logic [4:0] s2_vertex;
-  logic       s2_last;
+  logic s2_last;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -318,55 +339,27 @@ module vsd_pos_pred (
       c2_valid <= c1_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (c1_valid) begin
       s2_slot <= s1_slot;
-      s2_vertex <= s1_vertex;
       s2_last <= s1_last;
     end
   end
 
   // row write
   // A row goes out when its fourth vertex is in, or when no vertex follows
-  // right behind, and is written again as it fills.
-  logic [1:0]  quarter;
-  logic [47:0] row [4];
+  // right behind, and is written again as it fills. Entries above the newest
+  // vertex still hold the previous row and go out with a partial row, which
+  // keeps the bus still. The full row overwrites them before the block is
+  // released.
+  logic [1:0] quarter;
 
-  assign quarter = s2_vertex[1:0];
-
-  always_comb begin
-    case (quarter)
-      2'd0: begin
-        row[0] = position;
-        row[1] = '0;
-        row[2] = '0;
-        row[3] = '0;
-      end
-      2'd1: begin
-        row[0] = recent[0];
-        row[1] = position;
-        row[2] = '0;
-        row[3] = '0;
-      end
-      2'd2: begin
-        row[0] = recent[1];
-        row[1] = recent[0];
-        row[2] = position;
-        row[3] = '0;
-      end
-      default: begin
-        row[0] = recent[2];
-        row[1] = recent[1];
-        row[2] = recent[0];
-        row[3] = position;
-      end
-    endcase
-  end
+  assign quarter = s2_slot[1:0];
 
   assign pw_valid = c2_valid & ((quarter == 2'd3) | ~c1_valid);
-  assign pw_row = s2_vertex[4:2];
+  assign pw_row = s2_slot[4:2];
   assign pw_done = pw_valid & s2_last;
-  assign pw_data = {16'd0, row[3], 16'd0, row[2], 16'd0, row[1], 16'd0, row[0]};
+  assign pw_data = {16'd0, ring[3], 16'd0, ring[2], 16'd0, ring[1], 16'd0, ring[0]};
 
   assign empty = ~c0_valid & ~c1_valid & ~c2_valid;
 
@@ -391,7 +384,7 @@ module vsd_pos_pred (
   end
 
   always_ff @(posedge clk) begin
-    watch_vertex[1] <= s0_vertex;
+    watch_vertex[1] <= s0_slot[4:0];
     watch_seen[1] <= 1'b0;
     for (int k = 2; k <= 5; k++) begin
       watch_vertex[k] <= watch_vertex[k - 1];
@@ -399,7 +392,7 @@ module vsd_pos_pred (
     end
   end
 
-  // The check starts with the first reset, since a random start state can
+  // The checks start with the first reset, since a random start state can
   // hold watch entries that no vertex made.
   logic watch_armed = 1'b0;
 
@@ -411,6 +404,12 @@ module vsd_pos_pred (
   always_ff @(posedge clk) begin
     if (watch_armed && !rst && watch_valid[5])
       assert (watch_seen[5] || watch_hit[5]);
+  end
+
+  // The rows rely on the slot counting vertices within each block.
+  always_ff @(posedge clk) begin
+    if (watch_armed && !rst && take)
+      assert (pv_last == (slot[4:0] == 5'd31));
   end
 
 endmodule
