@@ -2,7 +2,8 @@
 // A beat is registered at the port and moves on into an output register
 // with a two-entry skid. ref_ready is a flop computed a cycle ahead, so
 // the skid keeps room for the beat at the port and one more, and one beat
-// per cycle is sustained.
+// per cycle is sustained. The skid and output register sit behind their own
+// gate, while the port register stays on clk to watch ref_valid.
 
 module vsd_ref_port (
   input  logic        clk,
@@ -18,6 +19,7 @@ module vsd_ref_port (
   output logic [7:0]  rv_db,
   output logic [7:0]  rv_dc,
   output logic [1:0]  rv_pred,
+  input  logic        test_en,
   output logic        empty
 );
 
@@ -38,16 +40,15 @@ module vsd_ref_port (
       port_valid <= accept;
   end
 
-  // zero without ref_valid, as in the input buffer
+  // The port register loads whenever ready and is zero without ref_valid,
+  // as in the input buffer. A load on accept would put ref_valid on a gate
+  // enable in the same cycle.
   always_ff @(posedge clk) begin
     if (ready_q)
       port_data <= ref_data[25:0] & {26{ref_valid}};
   end
 
   // output register and skid
-  // Incoming data is always written into the skid entry at skid_write, and
-  // straight into the head as well when the skid is empty, so only the
-  // head depends on rv_ready.
   logic         head_valid;
   logic [25:0] head;
   logic [25:0] skid [2];
@@ -66,9 +67,31 @@ module vsd_ref_port (
   assign skid_push = port_valid & ~bypass;
   assign skid_pop = head_free & (skid_count != 2'd0);
 
+  // skid gate
+  // The skid and head load only with a beat in the port register or in the
+  // skid, and both were known a cycle earlier.
+  logic ref_on;
+  logic gclk;
+
   always_ff @(posedge clk) begin
-    if (port_valid)
-      skid[skid_write] <= port_data;
+    if (rst)
+      ref_on <= 1'b0;
+    else
+      ref_on <= accept | port_valid | (skid_count != 2'd0);
+  end
+
+  vsd_icg u_gate_ref (
+    .clk     (clk),
+    .en      (ref_on),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  always_ff @(posedge gclk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (skid_push & (skid_write == 1'(e)))
+        skid[e] <= port_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -94,7 +117,7 @@ module vsd_ref_port (
       head_valid <= skid_pop | bypass;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (skid_pop)
       head <= skid[skid_read];
     else if (bypass)
