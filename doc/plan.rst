@@ -115,7 +115,7 @@ Rows
 A block has 32 position vertices and the index counts position vertices
 since reset, so ``index mod 32`` is the vertex's place in its block and
 ``index mod 4`` its place in its row. A row is then simply the four ring
-entries in order, and the separate vertex counter is gone. An assertion
+entries in order, and no separate vertex counter is kept. An assertion
 checks that every vertex marked last in its block has ``index mod 32 = 31``.
 In a partial row the entries above the newest vertex still hold the previous
 row and are written with it, which keeps the row bus still between writes.
@@ -133,8 +133,8 @@ the six cycles on every vertex in every bench run.
 Loads and idle buses
 ^^^^^^^^^^^^^^^^^^^^
 
-Every register of the predictor and the reference port loads only in a
-cycle in which its own stage holds a vertex or a beat:
+Every pipeline register of the predictor and the reference port loads only
+in a cycle in which its own stage holds a vertex or a beat:
 
 * the cycle 0 fields on a take, and a history address only when that
   operand is read from its macro
@@ -172,8 +172,8 @@ Gate             Enable flop  Set for the next cycle when                       
 ===============  ===========  ===================================================  ====================================
 
 For ``u_gate_pred`` we check each stage at the earliest cycle it can load.
-A cycle 0 register loads at the end of a take, and the take itself requires
-``pred_on``, so it cannot load into a shut gate. The cycle 1 register loads
+A cycle 0 register loads at the end of the cycle of its take, and the take
+itself requires ``pred_on``, so it cannot load into a shut gate. The cycle 1 register loads
 one cycle after a take, and the take's cycle had an offer, so the gate is
 open. A ring entry and the cycle 2 register load two cycles after a take,
 when cycle 0 was valid in the cycle before, so the gate is open again.
@@ -203,8 +203,8 @@ toggling on bubbles. The gates matter most for the clock tree. Comparing
 s04 with runs/p01, the tree costs about 2.4 mW at idle and 6.4 mW at full
 load, because every synthesized gate is a leaf and the tree down to its
 clock pin toggles in every cycle. Behind ``u_gate_pred`` and ``u_gate_ref``
-the predictor's leaf gates and the tree below them stop whenever no vertex
-or beat is in flight.
+the leaf gates of both units and the tree below them stop whenever no
+vertex or beat is in flight.
 
 Bit-plane decoder
 ~~~~~~~~~~~~~~~~~
