@@ -16,8 +16,8 @@ Unit                Module                Instance        Job
 ==================  ====================  ==============  ==========================================================
 input buffer        ``vsd_in_fifo``       ``u_in_fifo``   port register and a 128-beat FIFO in two register files,
                                                           with prefetch so that beats leave from flops
-unpacker            ``vsd_unpack``        ``u_unpack``    word aligner over a 256-bit window, header parse and table
-                                                          copy, plane groups of up to four words of one component
+unpacker            ``vsd_unpack``        ``u_unpack``    beat slots, header parse and table copy, one plane group
+                                                          per beat that can close one component and open the next
 bit-plane decoder   ``vsd_bitplane``      ``u_bitplane``  transposes planes into residual codes, with a generic bank
                                                           and a double-buffered position bank
 prefix lanes        ``vsd_prefix``        ``u_prefix``    zigzag decode and masked prefix sums, ``LANES`` words a
@@ -41,11 +41,10 @@ Data flow
 Beats enter ``u_in_fifo`` and leave it from flops into ``u_unpack``. The
 unpacker parses each header, takes a copy of the selected table, pushes a
 block record (POS and the generic count) to the block buffers, and then
-passes the planes as groups of at most four words of one component, one
-group per cycle. A component of width ``w`` takes ``max(1, ceil(w/4))``
-groups. The bit-plane decoder collects the groups of a component and hands
-it on, generic components as rows of ``LANES`` codes to the lanes and
-position components as one vertex (three 16-bit residuals) per cycle to the
+passes the planes one beat at a time as plane groups, one group per cycle.
+The bit-plane decoder collects the groups of a component and hands it on,
+generic components as rows of ``LANES`` codes to the lanes and position
+components as one vertex (three 16-bit residuals) per cycle to the
 predictor. Lane rows and position rows are both written into the block
 buffer that belongs to the block, and a full block drains to ``out_`` from
 the other buffer.
@@ -84,6 +83,67 @@ follows a vertex, its partial row is written in that vertex's cycle 2 and
 written again as the row fills, so no vertex waits longer. An assertion in
 ``vsd_pos_pred`` checks the six cycles on every vertex in every bench run.
 
+Unpacker
+~~~~~~~~
+
+Beats land in a ring of three slots, and the unpacker reads the oldest one.
+A header is parsed in one cycle from the first beat of its block, and the
+planes then leave as one plane group per cycle. A group is the rest of the
+current beat from the read position, up to the end of the beat or the end of
+the second component that it reaches. It can therefore close the component
+in progress and open the next one, but it never opens two. A component that
+ends on the last word of a beat leaves the next one to the next group, and
+so does a zero-width component that follows one which opened in the same
+group. The rest of a block's last beat is padding and is dropped.
+
+A block therefore takes one cycle for its header and about one for each beat
+of planes. In the interface's example block (widths 5, 3, 0, 12 and 2 after a
+one-word header) the groups are:
+
+=====  ====  =============================================  ===========================
+Cycle  Beat  Words                                          Components
+=====  ====  =============================================  ===========================
+0      0     header                                         header
+1      0     x planes 0 to 2 in words 1 to 3                x opens
+2      1     x planes 3 and 4, y planes 0 and 1             x closes, y opens
+3      2     y plane 2                                      y closes, z opens and closes
+4      2     slot 3 planes 0 to 2 in words 1 to 3           slot 3 opens
+5      3     slot 3 planes 3 to 6                           slot 3
+6      4     slot 3 planes 7 to 10                          slot 3
+7      5     slot 3 plane 11, slot 5 planes 0 and 1         slot 3 closes, slot 5 opens
+                                                            and closes, word 3 dropped
+=====  ====  =============================================  ===========================
+
+Eight cycles replace the nine that groups of one component took. The second
+review's wide block (32-bit positions and 13 components of width 10, 230
+words in 58 beats) takes 58 cycles for its 60 output beats, where it took 64
+and reached 0.940 words per lane per cycle (``test=wide`` in s04 on r09).
+The full-load blocks take 48.5 cycles on average (50.4 before), for 60 beats.
+
+The group goes to the bit-plane decoder with the whole beat on ``pl_word``,
+words in their stream lanes, and these fields:
+
+=============  ====  ===========================================================
+Signal         Bits  Meaning
+=============  ====  ===========================================================
+``pl_keep``    4     lanes whose word is a plane to keep, of either component
+``pl_first``   1     a component opens in this group
+``pl_group``   4     bits 1:0 give the lane where that component opens, and the
+                     lanes below it belong to the component in progress
+``pl_last``    1     the last component of the group closes in it
+``pl_pos``     1     the opening component is a position axis
+``pl_axis``    2     its axis, 0 to 2
+``pl_size``    2     its SIZE, for a generic component
+=============  ====  ===========================================================
+
+The component in progress is known to the decoder from the group that
+opened it, so the fields describe only the opening one. If ``pl_first`` is
+set while a component is in progress, that component closes in this group.
+Planes above 31 (above 16 for a position) get no ``pl_keep`` bit, so a width
+of 33 to 63 consumes its words and keeps planes 0 to 31. ``pl_word`` and the
+opening fields are loaded only when a group carries them, so they hold still
+through zero-width groups and idle cycles.
+
 Bit-plane decoder
 ~~~~~~~~~~~~~~~~~
 
@@ -93,18 +153,86 @@ two halves, each holding 32 vertices of three axes at 17 bits (planes 0 to
 16, which are all that a 16-bit position needs). That is 8,192 flops for the
 generic bank and 3,264 for the position bank.
 
+Storage is written without shifting the plane words. A component that opens
+in lane ``o`` stores plane ``p`` in slot ``(o + p) mod 32``, which is lane
+``(o + p) mod 4`` of word group ``((o + p) mod 32) / 4``, so every slot takes
+its data from one fixed lane of ``pl_word``. A 32-plane component that opens
+in lane 2 writes slots 2 to 31 from its first eight beats and slots 0 and 1
+(planes 30 and 31) from lanes 0 and 1 of its ninth. A position axis uses 16
+slots the same way for planes 0 to 15, and plane 16, which always lies in
+lane ``o`` of the axis's fifth beat, has a word of its own. Each slot word is
+clocked through its own ``vsd_icg``, so a group can write the tail lanes of
+one entry and the head lanes of another in one cycle. The read side turns
+the selected row back by ``o`` with a four-way select per code bit, and masks
+the planes that the component did not write, since storage is never
+cleared.
+
 The depth follows from the gap between blocks. After the last generic
 component of one block, the unpacker must pass the next header and its
-position planes before it reaches a generic component again. That is
-``1 + 3*max(1, ceil(wp/4))`` cycles for position width ``wp``. Eight stored
-components give the lanes 32 cycles of work at ``LANES = 8``, so the gap is
-covered for every position width up to 32 (25 cycles). The full-load
-workload's positions, at about 12 bits, need 10 cycles. A bank of four,
-which covers only ``wp = 20``, left the lanes dry for about 11 cycles a
-block on 32-bit positions (runs/r01_trial_netlist.rst). The position bank is double-buffered, so the next
-block's position planes load while the loop works through the current one.
-The generic bank entries are gated off with ``vsd_icg`` when no generic
-component is in flight.
+position planes before it reaches a generic component again. That is about
+``1 + 3*wp/4`` cycles for position width ``wp``. Eight stored components give
+the lanes 32 cycles of work at ``LANES = 8``, so the gap is covered for every
+position width up to 32 (25 cycles). The full-load workload's positions, at
+about 12 bits, need 10 cycles. A bank of four, which covers only
+``wp = 20``, left the lanes dry for about 11 cycles a block on 32-bit
+positions (runs/r01_trial_netlist.rst). The position bank is double-buffered,
+so the next block's position planes load while the loop works through the
+current one.
+
+The position bank is read one row of four vertices at a time. A one-hot
+select over the 16 rows of both halves loads a row register of four decoded
+vertices (4 x 48 bits) when it is empty or its fourth vertex is being taken,
+and the predictor takes ``pv_res`` from it through a four-way select. The
+wide select thus switches once in four cycles, where a 64-way select of 51
+bits switched in every cycle, and it is part of the per-vertex path that
+costs about 25% of full load against the plan's 15% (runs/p01). A half is
+released when its eighth row is loaded.
+
+Bank gates
+~~~~~~~~~~
+
+Every gate of the banks was a leaf, so the tree down to all of their clock
+pins toggled in every cycle, busy or not. At SS the clock tree costs about
+2.4 mW at idle, 3.5 mW on positions and 6.4 mW at full load (s04 on r09
+against runs/p01), and the banks hold 11,456 of the design's 16,415 flops.
+Two architectural gates now sit above the per-slot gates, so that on a
+position-only stream the tree stops at the generic bank's gate, and at idle
+at both.
+
+================================  ==================================  ==================================  ======================================
+Instance                          Enable flop, set from               Drives                              Open
+================================  ==================================  ==================================  ======================================
+``u_bitplane/u_gate_generic``     ``generic_on``: reset, a generic    the per-slot gates of the eight     from the cycle after a generic
+                                  component opening on the plane      entries, their slot masks, offsets  component opens on the plane bus
+                                  bus, a busy entry, or ``gr_valid``  and sizes, the row select and the   until the lanes take its last row
+                                                                      ``gr_`` outputs
+``u_bitplane/u_gate_position``    ``position_on``: reset, an x axis   the per-slot gates of both halves,  from the cycle after an x axis opens
+                                  opening on the plane bus, a busy    their slot masks and offsets, the   until the predictor takes the last
+                                  half, or a held row                 row select and the row register     vertex of the row register
+================================  ==================================  ==================================  ======================================
+
+Both enables are flops loaded in every cycle from the decoder's own state
+and the unpacker's group register, and both gates take ``scan_en`` on their
+test input. The busy and done bits, the write pointers and the record of the
+component in progress stay on the unit clock, because they decide the
+enables.
+
+A gate that opens a cycle late would drop a write silently, so we check the
+earliest load of each. Data enters a bank only from the plane bus. A group
+that opens a component in a shut bank (a generic component, or the x axis)
+finds ``pl_ready`` low for one cycle, the enable flop sees it on the bus and
+opens the gate, and the write happens in the next cycle. Every later load of
+the bank follows a cycle in which an entry or half of it was already busy, or
+its output register was valid. A component's tail groups come after its
+opening set it busy. A row read needs a done entry or half, which was busy
+in the cycle before, including a component that opens and closes in one
+group, whose opening on the bus sets the enable. ``gr_valid`` and the row
+register fall only in a cycle that follows one in which they were set.
+Reset sets both enables, so the banks' own reset flops see at least four
+reset edges. The price is one cycle when a bank opens from shut, which
+happens after idle or a position-only stretch. In full load the generic bank
+never runs empty between blocks and stays open, and on a position stream the
+next half is busy before the last one is released.
 
 Lanes
 ~~~~~
@@ -184,8 +312,9 @@ placement, with a lockup latch wherever a chain passes from one clock to the
 other. In shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1. The clock gates are ``ICGx*`` cells inferred in
 synthesis from register enables, with ``scan_en`` on their test pin. The
-coarse gates of the two banks are ``vsd_icg`` instances, one for each plane
-group of each entry, with ``scan_en`` on their test input too. At least 90% of
+gates of the two banks are ``vsd_icg`` instances, one for each slot word of
+each entry and one above each bank, with ``scan_en`` on their test input
+too. At least 90% of
 the flops sit behind a gate. Gate enables are taken from flops, because a
 port input that reached an enable in the same cycle would take the port's
 budget.
