@@ -1,9 +1,9 @@
-// Word aligner and block parser for the compressed stream.
-// Input beats land in a ring of three slots, and the aligner reads a two-beat
-// window (256 bits) from the slot that holds the next word. A header is parsed
-// in one cycle and takes a copy of the selected table. After it, one plane
-// group of up to four words of a single component leaves per cycle, and the
-// rest of the block's last beat is dropped.
+// Block parser for the compressed stream.
+// Input beats land in a ring of three slots and are read one at a time. A
+// header is parsed in one cycle and takes a copy of the selected table. After
+// it, each cycle sends the rest of the current beat as one plane group, which
+// can close the component in progress and open the next one, and the rest of
+// the block's last beat is dropped.
 
 module vsd_unpack (
   input  logic         clk,
@@ -95,19 +95,16 @@ module vsd_unpack (
     return 3'd1 + {2'b00, count >= 5'd6} + {2'b00, count >= 5'd11} + {2'b00, count >= 5'd16};
   endfunction
 
-  // A third slot lets the next beat land while both window beats are still in
-  // use, so the input keeps up with four words a cycle without a combinational ready.
+  // beat slots
   logic [127:0] slot_data [3];
   logic [2:0]   slot_valid;
   logic [1:0]   write_slot;
   logic [1:0]   read_slot;
   logic [1:0]   read_word;
-  logic [1:0]   next_slot;
   logic         beat_take;
 
   assign beat_ready = ~slot_valid[write_slot];
   assign beat_take = beat_valid & beat_ready;
-  assign next_slot = slot_after(read_slot);
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
     always_ff @(posedge clk) begin
@@ -125,19 +122,9 @@ module vsd_unpack (
     end
   end
 
-  // two-beat window at the read position
   logic [127:0] current_beat;
-  logic [255:0] window;
-  logic [127:0] group_words;
 
   assign current_beat = slot_data[read_slot];
-  assign window = {slot_data[next_slot], current_beat};
-
-  always_comb begin
-    for (int l = 0; l < 4; l++) begin
-      group_words[32*l +: 32] = window[32*(int'(read_word) + l) +: 32];
-    end
-  end
 
   // tables as seen by a header
   logic [15:0] mask_a;
@@ -169,82 +156,126 @@ module vsd_unpack (
   assign select_generic = select_pos ? select_count - 5'd3 : select_count;
 
   // block state
+  // The front component is the one in progress (open) or, if none is, the
+  // next to open. rem counts its words still to come, and widths holds the
+  // widths of the components after it.
   logic        in_block;
   logic [15:0] remaining;
   logic        block_pos;
   logic [31:0] block_sizes;
   logic [89:0] widths;
   logic [5:0]  rem;
-  logic [3:0]  group_index;
+  logic        cur_open;
+  logic [4:0]  cur_beat;
+  logic [1:0]  cur_lane;
   logic        cur_pos;
   logic [1:0]  cur_axis;
   logic [1:0]  cur_size;
 
-  // next component at the lowest slot left, with the table select applied last
-  logic [20:0] pick_block;
+  // components after the front one, with the table select applied at a header
   logic [20:0] pick_a;
   logic [20:0] pick_b;
-  logic [20:0] pick;
-  logic [15:0] pick_rest;
-  logic [1:0]  pick_axis;
-  logic [1:0]  pick_size;
-  logic        pick_pos;
+  logic [15:0] header_rest;
+  logic [1:0]  header_axis;
+  logic [1:0]  header_size;
+  logic        header_pos;
+  logic [15:0] next_rest;
+  logic [1:0]  next_axis;
+  logic [1:0]  next_size;
+  logic        next_pos;
+  logic [15:0] after_rest;
+  logic [1:0]  after_axis;
+  logic [1:0]  after_size;
+  logic        after_pos;
 
-  assign pick_block = first_component(remaining, block_sizes, block_pos);
   assign pick_a = first_component(mask_a, size_codes(tab_desc_a), tab_pos_a);
   assign pick_b = first_component(mask_b, size_codes(tab_desc_b), tab_pos_b);
-  assign pick = in_block ? pick_block : (select_b ? pick_b : pick_a);
-  assign {pick_rest, pick_axis, pick_size, pick_pos} = pick;
+  assign {header_rest, header_axis, header_size, header_pos} = select_b ? pick_b : pick_a;
+  assign {next_rest, next_axis, next_size, next_pos} = first_component(remaining, block_sizes, block_pos);
+  assign {after_rest, after_axis, after_size, after_pos} = first_component(next_rest, block_sizes, block_pos);
 
-  // group of the current component
-  logic [2:0] group_take;
-  logic       group_last;
+  // tail, the component in progress
+  logic [2:0] room;
+  logic       tail_close;
+  logic [2:0] tail_take;
+
+  assign room = 3'd4 - {1'b0, read_word};
+  assign tail_close = cur_open & (rem <= {3'd0, room});
+  assign tail_take = ~cur_open ? 3'd0 : (tail_close ? rem[2:0] : room);
+
+  // head, the component that opens in this group
+  // The next component opens behind a closing tail only if words of the beat
+  // are left, so that the head's lane always fits in pl_group[1:0].
+  logic       head_next;
+  logic       head_open;
+  logic [2:0] head_lane;
+  logic [5:0] head_width;
+  logic [2:0] head_room;
+  logic       head_close;
+  logic [2:0] head_take;
+  logic       head_pos;
+  logic [1:0] head_axis;
+  logic [1:0] head_size;
   logic [2:0] group_end;
-  logic       group_ok;
-  logic       advance;
-  logic       group_go;
-  logic       header_go;
-  logic       component_next;
-  logic       block_done;
 
-  assign group_take = (rem[5:2] != 4'd0) ? 3'd4 : {1'b0, rem[1:0]};
-  assign group_last = rem <= 6'd4;
-  assign group_end = {1'b0, read_word} + group_take;
-  assign group_ok = in_block & ((group_take == 3'd0) | (slot_valid[read_slot] & ((group_end <= 3'd4) | slot_valid[next_slot])));
+  assign head_next = tail_close & (remaining != 16'd0) & (tail_take != room);
+  assign head_open = ~cur_open | head_next;
+  assign head_lane = {1'b0, read_word} + tail_take;
+  assign head_width = cur_open ? widths[5:0] : rem;
+  assign head_room = 3'd4 - head_lane;
+  assign head_close = head_width <= {3'd0, head_room};
+  assign head_take = head_close ? head_width[2:0] : head_room;
+  assign head_pos = cur_open ? next_pos : cur_pos;
+  assign head_axis = cur_open ? next_axis : cur_axis;
+  assign head_size = cur_open ? next_size : cur_size;
+  assign group_end = head_open ? head_lane + head_take : head_lane;
+
+  // lanes of kept planes
+  // Plane 4b + l - o sits in lane l of the tail's beat b for a component that
+  // opened in lane o. Planes above 31, or above 16 for a position, are dropped.
+  logic [3:0] tail_keep;
+  logic [3:0] head_keep;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      logic [6:0] plane;
+      plane = {cur_beat, 2'b00} + 7'(l) - {5'd0, cur_lane};
+      tail_keep[l] = cur_open & (3'(l) >= {1'b0, read_word}) & (3'(l) < head_lane)
+                   & (plane < (cur_pos ? 7'd17 : 7'd32));
+      head_keep[l] = head_open & (3'(l) >= head_lane) & (3'(l) < group_end);
+    end
+  end
+
+  // group and block end
+  logic group_ok;
+  logic advance;
+  logic group_go;
+  logic header_go;
+  logic block_done;
+
+  assign group_ok = in_block & (slot_valid[read_slot] | (group_end == {1'b0, read_word}));
   assign advance = ~pl_valid | pl_ready;
   assign group_go = group_ok & advance;
   assign header_go = ~in_block & slot_valid[read_slot] & (~blk_valid | blk_ready);
-  assign component_next = group_go & group_last & (remaining != 16'd0);
-  assign block_done = (group_go & group_last & (remaining == 16'd0)) | (header_go & (select_count == 5'd0));
+  assign block_done = (group_go & (head_open ? (head_close & ((cur_open ? next_rest : remaining) == 16'd0))
+                                             : (tail_close & (remaining == 16'd0))))
+                    | (header_go & (select_count == 5'd0));
 
   // next read position, skipping the pad words at a block end
   logic [2:0] end_word;
   logic       skip_pad;
-  logic [1:0] slot_steps;
-  logic [2:0] slot_free;
+  logic       slot_done;
 
   assign end_word = header_go ? select_words : group_end;
   assign skip_pad = block_done & (end_word[1:0] != 2'd0);
-  assign slot_steps = {1'b0, end_word[2]} + {1'b0, skip_pad};
-
-  always_comb begin
-    slot_free = 3'b000;
-    for (int s = 0; s < 3; s++) begin
-      if ((header_go | group_go) && slot_steps != 2'd0 && read_slot == 2'(s)) begin
-        slot_free[s] = 1'b1;
-      end
-      if ((header_go | group_go) && slot_steps == 2'd2 && next_slot == 2'(s)) begin
-        slot_free[s] = 1'b1;
-      end
-    end
-  end
+  assign slot_done = (header_go | group_go) & (end_word[2] | skip_pad);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= 3'b000;
-    end else if (beat_take || slot_free != 3'b000) begin
+    end else if (beat_take || slot_done) begin
       for (int s = 0; s < 3; s++) begin
-        slot_valid[s] <= (slot_valid[s] & ~slot_free[s]) | (beat_take && write_slot == 2'(s));
+        slot_valid[s] <= (slot_valid[s] & ~(slot_done && read_slot == 2'(s))) | (beat_take && write_slot == 2'(s));
       end
     end
   end
@@ -255,10 +286,8 @@ module vsd_unpack (
       read_word <= 2'd0;
     end else if (header_go || group_go) begin
       read_word <= skip_pad ? 2'd0 : end_word[1:0];
-      if (slot_steps == 2'd1) begin
-        read_slot <= next_slot;
-      end else if (slot_steps == 2'd2) begin
-        read_slot <= slot_after(next_slot);
+      if (slot_done) begin
+        read_slot <= slot_after(read_slot);
       end
     end
   end
@@ -271,7 +300,7 @@ module vsd_unpack (
     end
   end
 
-  // table copy, widths and first component at a header
+  // table copy at a header
   always_ff @(posedge clk) begin
     if (header_go) begin
       block_pos <= select_pos;
@@ -279,33 +308,65 @@ module vsd_unpack (
     end
   end
 
+  // front component
+  logic front_opens;
+  logic front_moves;
+  logic front_skips;
+
+  assign front_opens = group_go & head_open & ~head_close;
+  assign front_moves = group_go & ((head_open & head_close & ~cur_open) | (~head_open & tail_close));
+  assign front_skips = group_go & head_next & head_close;
+
   always_ff @(posedge clk) begin
-    if (header_go || component_next) begin
-      remaining <= pick_rest;
-      cur_pos <= pick_pos;
-      cur_axis <= pick_axis;
-      cur_size <= pick_size;
+    if (rst) begin
+      cur_open <= 1'b0;
+    end else if (header_go || group_go) begin
+      cur_open <= front_opens | (group_go & cur_open & ~tail_close);
     end
   end
 
   always_ff @(posedge clk) begin
     if (header_go) begin
-      widths <= current_beat[96:7];
-    end else if (component_next) begin
-      widths <= {6'd0, widths[89:6]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (header_go) begin
+      remaining <= header_rest;
+      cur_pos <= header_pos;
+      cur_axis <= header_axis;
+      cur_size <= header_size;
       rem <= current_beat[6:1];
-      group_index <= 4'd0;
-    end else if (component_next) begin
+      widths <= current_beat[96:7];
+    end else if (front_skips) begin
+      remaining <= after_rest;
+      cur_pos <= after_pos;
+      cur_axis <= after_axis;
+      cur_size <= after_size;
+      rem <= widths[11:6];
+      widths <= {12'd0, widths[89:12]};
+    end else if (front_moves) begin
+      remaining <= next_rest;
+      cur_pos <= next_pos;
+      cur_axis <= next_axis;
+      cur_size <= next_size;
       rem <= widths[5:0];
-      group_index <= 4'd0;
+      widths <= {6'd0, widths[89:6]};
+    end else if (front_opens && head_next) begin
+      remaining <= next_rest;
+      cur_pos <= next_pos;
+      cur_axis <= next_axis;
+      cur_size <= next_size;
+      rem <= head_width - {3'd0, head_take};
+      widths <= {6'd0, widths[89:6]};
+    end else if (front_opens) begin
+      rem <= head_width - {3'd0, head_take};
     end else if (group_go) begin
-      rem <= rem - 6'd4;
-      group_index <= group_index + 4'd1;
+      rem <= rem - {3'd0, tail_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_opens) begin
+      cur_beat <= 5'd1;
+      cur_lane <= head_lane[1:0];
+    end else if (group_go && cur_open) begin
+      cur_beat <= cur_beat + 5'd1;
     end
   end
 
@@ -319,17 +380,25 @@ module vsd_unpack (
   end
 
   always_ff @(posedge clk) begin
+    if (group_go && group_end != {1'b0, read_word}) begin
+      pl_word <= current_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (group_go) begin
-      pl_word <= group_words;
-      pl_group <= group_index;
-      pl_first <= group_index == 4'd0;
-      pl_last <= group_last;
-      pl_pos <= cur_pos;
-      pl_axis <= cur_axis;
-      pl_size <= cur_size;
-      for (int l = 0; l < 4; l++) begin
-        pl_keep[l] <= (rem > 6'(l)) & ~group_index[3];
-      end
+      pl_keep <= tail_keep | head_keep;
+      pl_first <= head_open;
+      pl_last <= head_open ? head_close : tail_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_go && head_open) begin
+      pl_group <= {2'b00, head_lane[1:0]};
+      pl_pos <= head_pos;
+      pl_axis <= head_axis;
+      pl_size <= head_size;
     end
   end
 
@@ -360,7 +429,7 @@ module vsd_unpack (
         hdr_valid <= header_go;
       end
       if (group_go || width_err) begin
-        width_err <= group_go & (group_index == 4'd0) & (rem > 6'd32);
+        width_err <= group_go & head_open & (head_width > 6'd32);
       end
     end
   end
