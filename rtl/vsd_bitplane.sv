@@ -90,15 +90,19 @@ module vsd_bitplane #(
   logic [1:0]           half_busy;
   logic [1:0]           half_done;
   logic                 write_half;
+  logic                 generic_on;
+  logic                 position_on;
   logic                 take;
   logic                 tail_generic;
   logic                 tail_position;
   logic                 head_generic;
   logic                 head_position;
 
+  // A group that opens a component in a shut bank waits one cycle here, so
+  // that the bank's gate, whose enable is a flop, is open for the write.
   assign head_entry = (open & ~open_pos) ? entry_after(write_entry) : write_entry;
-  assign pl_ready = ~pl_first | (pl_pos ? ((pl_axis != 2'd0) | ~half_busy[write_half])
-                                        : ~entry_busy[head_entry]);
+  assign pl_ready = ~pl_first | (pl_pos ? ((pl_axis != 2'd0) | (~half_busy[write_half] & position_on))
+                                        : (~entry_busy[head_entry] & generic_on));
   assign take = pl_valid & pl_ready;
   assign tail_generic = take & open & ~open_pos;
   assign tail_position = take & open & open_pos;
@@ -128,6 +132,29 @@ module vsd_bitplane #(
       open_beat <= open_beat + 4'd1;
     end
   end
+
+  // bank gates
+  logic generic_clk;
+  logic position_clk;
+
+  always_ff @(posedge clk) begin
+    generic_on <= rst | (pl_valid & pl_first & ~pl_pos) | (entry_busy != '0) | gr_valid;
+    position_on <= rst | (pl_valid & pl_first & pl_pos) | (half_busy != 2'b00) | pv_valid;
+  end
+
+  vsd_icg u_gate_generic (
+    .clk     (clk),
+    .en      (generic_on),
+    .test_en (test_en),
+    .gclk    (generic_clk)
+  );
+
+  vsd_icg u_gate_position (
+    .clk     (clk),
+    .en      (position_on),
+    .test_en (test_en),
+    .gclk    (position_clk)
+  );
 
   // plane buses
   // Each slot word of each bank group gets its own copy of its lane, forced
@@ -195,7 +222,7 @@ module vsd_bitplane #(
                            | (head_write & (q == 0) & head_lanes[l]);
 
         vsd_icg u_icg (
-          .clk     (clk),
+          .clk     (generic_clk),
           .en      (slot_enable),
           .test_en (test_en),
           .gclk    (slot_clk)
@@ -209,7 +236,7 @@ module vsd_bitplane #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge generic_clk) begin
       if (head_write) begin
         entry_slots[e] <= {28'd0, head_lanes};
         entry_lane[e] <= pl_group[1:0];
@@ -260,7 +287,7 @@ module vsd_bitplane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge generic_clk) begin
     if (rst) begin
       read_entry <= '0;
       read_step <= '0;
@@ -277,7 +304,7 @@ module vsd_bitplane #(
 
   logic [ROWS-1:0] row_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge generic_clk) begin
     if (rst) begin
       row_select <= ROWS'(1);
     end else if (row_go) begin
@@ -317,7 +344,7 @@ module vsd_bitplane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge generic_clk) begin
     if (rst) begin
       gr_valid <= 1'b0;
     end else if (~gr_valid | gr_ready) begin
@@ -325,7 +352,7 @@ module vsd_bitplane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge generic_clk) begin
     if (row_go) begin
       gr_code <= row_code;
       gr_first <= read_step == '0;
@@ -359,7 +386,7 @@ module vsd_bitplane #(
                              | (head_write & (q == 0) & head_lanes[l]);
 
           vsd_icg u_icg (
-            .clk     (clk),
+            .clk     (position_clk),
             .en      (slot_enable),
             .test_en (test_en),
             .gclk    (slot_clk)
@@ -380,7 +407,7 @@ module vsd_bitplane #(
       assign top_enable = tail_write & top_write;
 
       vsd_icg u_icg_top (
-        .clk     (clk),
+        .clk     (position_clk),
         .en      (top_enable),
         .test_en (test_en),
         .gclk    (top_clk)
@@ -392,7 +419,7 @@ module vsd_bitplane #(
 
       assign half_top[h][a] = top_data;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge position_clk) begin
         if (head_write) begin
           half_slots[h][a] <= {12'd0, head_lanes};
           half_has_top[h][a] <= 1'b0;
@@ -444,7 +471,7 @@ module vsd_bitplane #(
   end
 
   // position read side
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (rst) begin
       read_half <= 1'b0;
       read_row <= 3'd0;
@@ -459,7 +486,7 @@ module vsd_bitplane #(
   // one-hot copy of the read half and row
   logic [15:0] vertex_row_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (rst) begin
       vertex_row_select <= 16'd1;
     end else if (row_load) begin
@@ -509,7 +536,7 @@ module vsd_bitplane #(
   // row register, taken by the predictor one vertex per cycle
   logic [47:0] row_held [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (rst) begin
       pv_valid <= 1'b0;
     end else if (~pv_valid | (vertex_take & (row_vertex == 2'd3))) begin
@@ -517,7 +544,7 @@ module vsd_bitplane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (rst) begin
       row_vertex <= 2'd0;
     end else if (vertex_take) begin
@@ -525,7 +552,7 @@ module vsd_bitplane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (row_load) begin
       row_held <= row_res;
       row_last <= read_row == 3'd7;
