@@ -191,3 +191,125 @@ was checked against the plan in the same way.
        (from ``out_ready``) meets setup with 73.9 ps to spare at SS on r07, and the
        port budgets are met in sign-off timing (s03).
      - clock report (``make clock-report``), sign-off timing
+
+Clock gates, banks and position loop
+------------------------------------
+
+The power change adds a level of architectural clock gates with registered
+enables, a ring of the four newest positions, row reads of the position
+bank, plane groups that can close one component and open the next, and a
+power budget for the three workloads. It was reviewed the same way, against
+the requirements and the changed plan only. We took each gate from the cycle
+it shuts to the first cycle its registers must load, woke the core from a
+long idle on each stream alone and on both, reset it in mid-transfer,
+shifted the chains, ran the grouping rule over padding, zero widths, widths
+of 33 to 63 and the last group of a block, stepped the ring through the
+position loop, and recomputed the budget from its own rows.
+
+These cases held. The fifo, unpack, blk, out, lanes, position, pred and ref
+gates are open by their first load, and a reset clears every flop that it
+must, either through a gate that the reset holds open or because the flop
+stays on its unit clock. Shift mode clocks every flop, since every gate takes
+``scan_en``. A register access during idle needs no gate, because the port,
+STATUS and the tables stay on the root clock. In cycle 1 the ring holds the
+vertices 1 to 4 back, distance 4 reads the entry before it is overwritten,
+and the first vertex of a row still reaches the block buffer in its sixth
+cycle. Widths of 33 to 63 keep planes 0 to 31 and the padding of the last
+beat is dropped. Hold across the new tree level was not worked, because the
+plan gives no latency or skew for the gated branches, so it is left to
+sign-off timing at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 32 20
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - The idle gate opens a cycle late. After a long idle a beat is
+       accepted on ``in_`` in cycle ``t``, and ``fifo_open`` rises at the edge
+       that ends ``t``. The rule sets ``idle_open`` when another enable is
+       set, and none is set in ``t``, so ``u_gate_idle`` blocks the edge that
+       ends ``t+1``. The back end should write the beat at that edge, and the
+       port register reloads there, so the beat is lost. The wake-up example
+       assumes that the accept sets ``idle_open``, which the rule does not
+       say. With the predictor's gates merged in, ``u_gate_ref`` falls under
+       ``u_gate_idle`` as one of its other gates, and a reference beat that
+       arrives alone after idle is lost the same way.
+     - high
+     - ``idle_open`` is set from the inputs of the other enable flops, not
+       their outputs, which takes in the accepts on ``in_`` and ``ref_``.
+     - ``test=wake`` (new run), with a beat after 3,000 idle cycles on each
+       stream alone and on both in one cycle
+   * - The generic bank gate shuts after a component's first row. A block
+       with one generic component of width 12 arrives after idle. The
+       component closes in cycle ``T``, and its first row loads into the
+       ``gr_`` register at the end of ``T+1`` because the entry was busy in
+       ``T``. In ``T+1`` the entry is done rather than busy, ``gr_valid`` is
+       still 0 and the bus carries the next header, so ``generic_on`` is 0 in
+       ``T+2``. The lanes take row 0 at the end of ``T+2`` while the shut
+       register keeps it, and take it again in ``T+3``. Full load and
+       ``test=wide`` keep ``gr_valid`` high between components and miss it.
+     - high
+     - ``generic_on`` is also set while an entry is done, so that an entry
+       keeps the gate open from its opening until its last row has left.
+     - ``test=wake`` (new run), with a block of one generic component
+   * - A plane group can open two components. Take the interface's example
+       block with x at width 2. Beat 0 holds the header, x planes 0 and 1 and
+       y plane 0. The first group starts with no component in progress, so x
+       is the first component it reaches and y the second, and the rule runs
+       the group to the end of the beat. It opens x and y, but ``pl_group``
+       names one opening lane and gives the lanes below it to a component in
+       progress that does not exist. A group after a zero-word group, or
+       after one that ended with its second component, does the same.
+     - high
+     - A group ends at the end of its beat or at the end of the component
+       that it opens, whichever comes first. Only a group that starts inside
+       a component may close it and open one more.
+     - ``test=narrow`` (new run), with runs of components of width 1 and 2
+   * - Zero-width components after a beat's last word have no beat. A table
+       with POS set and no generic slots, at widths 3, 0 and 0, gives a
+       one-beat block of the header and x planes 0 to 2. x ends on the last
+       word, so the rule leaves y and z to the next group, whose beat is the
+       next block's header. The plan also says that the opening fields hold
+       still through zero-word groups, and those are the groups in which y
+       and z open.
+     - medium
+     - Zero-width components after a block's last plane word get zero-word
+       groups on that beat before the next header is taken, and the opening
+       fields load on every group that opens a component.
+     - ``test=padding``, with this block added
+   * - The position-only ratio does not close. From the budget's own rows
+       the estimate is 6.60 / 17.0 = 38.8% of full load, over the
+       specification's 35% and not only over the 33% that keeps two points
+       to spare. The budget row reaches 32.9% only with the per-vertex path
+       at 1.20 mW against the estimated 2.20 mW. Both rows also assume that
+       leakage halves, which none of these changes does. Without that, the
+       budget row is 6.16 / 17.51 = 35.2% and the estimate 40.9%. A third of
+       the 2.41 mW idle tree is 0.80 mW rather than 0.7. Idle closes at 7.1%,
+       and at 10.3% if leakage stays.
+     - high
+     - None in this change. To reach 33% the position-only stream needs
+       about 1.0 mW more saving, or 1.4 mW if leakage stays as in s04, and
+       the ratio stays pending until the routed design is measured.
+     - power-ratio run on the routed design (``test=idle``,
+       ``test=positions``, ``test=full_load``)
+   * - The reset text promises one gate edge too many. It says that every
+       gate is open in each cycle in which ``rst`` is 1 and in the cycle
+       after. Each enable flop takes ``~rst_sync_n``, as ``rst`` does, so the
+       reset term is 1 in the cycles in which ``rst`` is 1 and 0 in the
+       cycle after. No register in the plan needs that edge, but an
+       assertion written from the text fails on every reset.
+     - low
+     - The text names the cycles in which ``rst`` is 1 only.
+     - ``test=resets``
+   * - The output skid can put ``out_ready`` back on a gate enable. The skid
+       loads when read data arrives while the head beat is not taken, which
+       depends on ``out_ready``. Only the output register and the drain row
+       counter carry ``vsd_keep_mux``, so synthesis can infer a leaf gate on
+       the skid with ``out_ready`` on its enable.
+     - low
+     - The skid carries ``vsd_keep_mux`` as well, or loads on every beat of
+       read data.
+     - clock report (``make clock-report``)
