@@ -281,17 +281,17 @@ sign-off timing at FF.
        fields load on every group that opens a component.
      - ``test=padding``, with this block added
    * - The position-only ratio does not close. From the budget's own rows
-       the estimate is 6.60 / 17.0 = 38.8% of full load, over the
+       the estimate is 6.70 / 17.0 = 39.4% of full load, over the
        specification's 35% and not only over the 33% that keeps two points
        to spare. The budget row reaches 32.9% only with the per-vertex path
-       at 1.20 mW against the estimated 2.20 mW. Both rows also assume that
+       at 1.10 mW against the estimated 2.20 mW. Both rows also assume that
        leakage halves, which none of these changes does. Without that, the
-       budget row is 6.16 / 17.51 = 35.2% and the estimate 40.9%. A third of
+       budget row is 6.16 / 17.51 = 35.2% and the estimate 41.5%. A third of
        the 2.41 mW idle tree is 0.80 mW rather than 0.7. Idle closes at 7.1%,
        and at 10.3% if leakage stays.
      - high
      - None in this change. To reach 33% the position-only stream needs
-       about 1.0 mW more saving, or 1.4 mW if leakage stays as in s04, and
+       about 1.1 mW more saving, or 1.5 mW if leakage stays as in s04, and
        the ratio stays pending until the routed design is measured.
      - power-ratio run on the routed design (``test=idle``,
        ``test=positions``, ``test=full_load``)
