@@ -176,6 +176,143 @@ flop ANDed with its domain's out-of-reset flop, so no port offers or takes a
 transfer while the logic behind it is in reset. Reset lengths and their
 effects are given in the interface document.
 
+Clock gates
+~~~~~~~~~~~
+
+The core clock reaches a register through at most three gates in series.
+An idle gate stops the whole core when nothing is in flight, a unit gate
+below it stops one unit while that unit has no work, and the leaf gates that
+synthesis infers from register enables sit below those. Before this level
+existed every gate was a leaf, so the tree down to the clock pin of every
+gate toggled in every cycle, busy or not. The placed design with ideal
+clocks drew 11.78, 6.46 and 1.71 mW at SS on full load, positions and idle
+(runs/p01), and the routed one 18.15, 9.99 and 4.12 mW (s04 on r09), so the
+tree costs about 6.4, 3.5 and 2.4 mW.
+
+Each architectural gate is a ``vsd_icg`` instance in ``vsd`` whose name
+starts with ``u_gate_``, with ``scan_en`` on its test input. The flow finds
+them by that name, builds the tree from the root to them and then below each
+of them, and does not split them. The bit-plane decoder and the position
+predictor take the idle gate's clock and keep their unit gates inside their
+own modules.
+
+=================  ===============  ===========  =======================================  ====================================
+Instance           Parent           Enable flop  Drives                                   Open
+=================  ===============  ===========  =======================================  ====================================
+``u_gate_idle``    root             idle_open    every other gate, ``u_bitplane``,        while anything is in the core or a
+                                                 ``u_pos_pred``                           beat has just been accepted
+``u_gate_fifo``    ``u_gate_idle``  fifo_open    ``u_in_fifo`` behind its port register:  from the cycle after a beat is
+                                                 write address, occupancy, reads, both    accepted until the buffer is empty
+                                                 macros, head, skid
+``u_gate_unpack``  ``u_gate_idle``  unpack_open  ``u_unpack``                             while the input buffer or the
+                                                                                          unpacker holds anything
+``u_gate_lanes``   ``u_gate_idle``  lanes_open   ``u_prefix``                             while a generic component is in the
+                                                                                          bank or the lanes
+``u_gate_blk``     ``u_gate_idle``  blk_open     ``u_blk_buf`` apart from its output      while a block is on its way from the
+                                                 queue: record queue, buffer state,       input buffer or holds a buffer
+                                                 writes, drain, both macros
+``u_gate_out``     ``u_gate_idle``  out_open     ``u_blk_buf`` output register and skid   from a read command until the last
+                                                                                          beat has left
+=================  ===============  ===========  =======================================  ====================================
+
+Every enable is a flop on the root clock in ``vsd``. Its input is the
+condition under which a register behind the gate could load in the next
+cycle, taken from the unit's own state and from the unit upstream:
+
+================  ===========================================================================
+Enable flop       Set when, in the cycle before
+================  ===========================================================================
+idle_open         ``rst`` is due next, any other enable is set, or the bit-plane decoder, the
+                  predictor or the reference port is not empty
+fifo_open         ``rst`` is due next, a beat is accepted on ``in_``, or the input buffer is not
+                  empty
+unpack_open       ``rst`` is due next, or the input buffer or the unpacker is not empty
+lanes_open        ``rst`` is due next, the count of generic components in flight is not zero
+                  now or next, or the lanes are not empty
+blk_open          ``rst`` is due next, or the input buffer, the unpacker or the block buffers
+                  are not empty
+out_open          ``rst`` is due next, or a read command, read data or a beat in the output
+                  register is present
+================  ===========================================================================
+
+A gate that opens a cycle late loses data without any sign, so each enable
+is checked against the earliest cycle at which its registers can load. A
+beat accepted in cycle ``t`` sets ``port_valid`` for ``t+1``, when the
+back end writes it to the macros, and the accept itself set ``fifo_open``.
+The unpacker takes beats only from the input buffer's head, which can hold a
+beat only if the buffer was not empty in the cycle before. A block record
+needs a parsed header, and position rows, lane rows and drain reads come
+only for a block that holds a buffer, so ``blk_open`` follows the input
+buffer, the unpacker and its own state. Read data reaches the output
+register two cycles after its read command, and the command sets
+``out_open``. The bit-plane decoder loads only on a plane group from the
+unpacker, and the predictor only on a vertex from the decoder, so both are
+covered by ``idle_open``, which also includes the reference port in case a
+reference beat is taken on its own. A unit that reports empty must load no
+register while its inputs are idle, because its clock may stop at any
+time. The gates inside the decoder and the predictor have enable flops on
+the idle clock, and these see at least five core edges between the first
+accepted beat and the first plane group.
+
+The lanes are gated on a count of generic components at the top. It goes
+up when the decoder takes the first plane group of a generic component and
+down when the lanes take the last row of one. The decoder can offer a row
+only after all planes of its component are in, so the count is at least one
+in every cycle with ``gr_valid``, and a row taken in cycle ``t`` keeps the
+lanes busy in ``t+1`` through the count of cycle ``t``. The count never
+passes 9 (eight bank entries and the row in the decoder's output register).
+On a position-only stream and at idle the count stays at zero and the lanes'
+gate never opens.
+
+For example, with the core idle, a beat accepted in cycle ``t`` sets
+``idle_open`` and ``fifo_open`` on the edge that ends ``t``. Both gates pass
+the edge that ends ``t+1``, where the beat is written, and ``unpack_open``
+and ``blk_open`` rise on that same edge because the input buffer is no
+longer empty. The beat reaches the buffer's head in ``t+4``, and the
+decoder is offered the first plane group in ``t+7``. The port side never
+waits for a gate, since ``in_ready``, the port register and the reference
+port stay on the root clock, and the stream keeps its rate from the first
+beat.
+
+Reset
+~~~~~
+
+Each enable flop also takes ``~rst_sync_n``, which is the value that
+``rst`` takes on the next edge. Every gate is therefore open in each cycle
+in which ``rst`` is 1 and in the cycle after it, so every flop with a
+synchronous reset sees all the internal reset edges (at least five with the
+8-cycle minimum of ``rst_n``). The units are empty after the reset, and the
+gates close on the second edge after ``rst`` falls. In simulation the
+enable flops are unknown until the synchronizer has passed the first low
+``rst_n``, and the gated clocks with them, which is harmless because no
+output is judged before the reset has acted.
+
+Root clock and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These flops stay on the root clock, because they watch a port or the
+register port:
+
+* the reset synchronizer, ``rst``, the gate enables and the generic count,
+* the input buffer's port register (``ready_q``, ``port_valid`` and
+  ``port_data``), on its second clock input ``clk_port``,
+* the reference port,
+* the register port with its synchronizers, STATUS and the tables, which
+  software writes while the core is idle. The tables load only on an access,
+  whose enable comes from the synchronized request.
+
+The output register of the block buffers and its skid take their own clock
+input ``clk_out`` from ``u_gate_out``. The output register loads on a select
+that depends on ``out_ready``, and a leaf gate on that select would place
+``out_ready`` on a gate enable in the same cycle (four such gates, 101 to
+130 ps early, in the clock report of s04 on r09). The output register and
+the drain row counter therefore carry the attribute ``vsd_keep_mux``, and
+synthesis must keep their data mux in place of a leaf gate. The read
+address is loaded from the drain row in every cycle, so it needs no enable.
+In the register port, the command flops load in every ``cfg_clk`` cycle
+while no request is registered and hold from the edge that registers one,
+which leaves ``reg_req`` on the request flop alone.
+
 Test
 ----
 
@@ -184,8 +321,9 @@ placement, with a lockup latch wherever a chain passes from one clock to the
 other. In shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1. The clock gates are ``ICGx*`` cells inferred in
 synthesis from register enables, with ``scan_en`` on their test pin. The
-coarse gates of the two banks are ``vsd_icg`` instances, one for each plane
-group of each entry, with ``scan_en`` on their test input too. At least 90% of
+coarse gates of the two banks, one for each plane group of each entry, and
+the architectural gates are ``vsd_icg`` instances, with ``scan_en`` on their test input too, so shift mode clocks
+every flop through all three levels of gates. At least 90% of
 the flops sit behind a gate. Gate enables are taken from flops, because a
 port input that reached an enable in the same cycle would take the port's
 budget.
@@ -387,6 +525,90 @@ load from the plan's estimate. Leakage counts fully at idle, so clock gates,
 clock buffers and always-clocked flops stay off SLVT, and SLVT stays within
 32% of the cells. An estimate from the placed netlist with the three
 activities comes before RTL freeze.
+
+Budget of the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed block misses both ratios, at 22.7% for idle and 55.0% for
+positions (s04 on r09). We split each figure of s04 into leakage, the
+clock tree (the s04 figure less runs/p01, as above) and the dynamic power
+of the cells, and budget each part at SS with the routed parasitics, cells
+only. The targets are taken with two points to spare, at most 13% and 33%.
+Leakage is expected to fall by half once the flow puts RVT cells on paths
+with slack (``ASAP7_USE_VT`` with RVT and ``repair_timing -recover_power``).
+That part is the flow's, and every row below counts it.
+
+Full load keeps nearly every unit busy, so the gates save little there.
+Only the output queue and the lanes stop in the gaps between blocks, and
+the per-vertex changes in the predictor and the banks act on the 32 of 60
+cycles in which a vertex moves.
+
+===============================  =========  ===========
+Full load, mW                    s04        estimate
+===============================  =========  ===========
+leakage                          1.02       0.51
+clock tree                       6.37       6.2
+cells                            10.76      10.3
+total                            18.15      17.0
+===============================  =========  ===========
+
+The targets are then 2.2 mW for idle and 5.6 mW for positions.
+
+At idle only the root clock runs. It reaches the six architectural gates and
+the flops that stay on it: the input port register (130 flops, whose data
+loads zeros while ``in_ready`` is up), the reference port, the register port
+with its tables behind their leaf gates, and the enables. That is about 250
+of the roughly 2,400 sinks that the tree drove before (every leaf gate after
+the flow's split into groups of eight, and the ungated flops), so the tree
+falls to about a tenth.
+
+===============================  =========  ===========
+Idle, mW                         s04        estimate
+===============================  =========  ===========
+leakage                          1.20       0.60
+clock tree                       2.41       0.30
+cells                            0.51       0.30
+total                            4.12       1.20
+ratio to full load               22.7%      7.1%
+===============================  =========  ===========
+
+A position-only stream keeps the input buffer, the unpacker, the position
+bank, the predictor, the reference port and the block buffers' control
+clocked. The lanes and the generic bank (about 60% of the flops, behind
+``u_gate_lanes`` and the bank gate of the decoder) stop, and the output
+queue runs only for the 8 output beats of each 32-vertex block. About a
+third of the sinks of the old tree stay active, which leaves about 0.7 mW
+of the tree above the leaf gates and the 1.1 mW below the open ones that
+s04 shows over idle. In the cells, the stopped gates of the lanes and the
+generic bank save about 0.3 mW, and the write bus of the block buffers,
+which now holds the last writer's data between writes, about 0.1 mW.
+
+The per-vertex path (predictor, reference port, read side of the position
+bank and row writes) was 2.9 mW in runs/p01. We estimate what the changes to
+the predictor and the banks save there: the ring of the last four vertices
+about 0.2 mW (runs/p01), reading the position bank a row of four vertices at
+a time about 0.3 mW, and loads on valid alone with held buses about 0.2 mW,
+since this stream has a vertex in nearly every cycle. That is 2.2 mW. The
+budget needs 1.2 mW.
+
+===============================  =========  ===========  ===========
+Positions, mW                    s04        estimate     budget
+===============================  =========  ===========  ===========
+leakage                          1.12       0.56         0.56
+clock tree                       3.53       1.80         1.80
+per-vertex path                  2.90       2.20         1.20
+other cells                      2.44       2.04         2.04
+total                            9.99       6.60         5.60
+ratio to full load               55.0%      38.8%        32.9%
+===============================  =========  ===========  ===========
+
+Idle closes with room to spare. The position-only ratio does not close on
+these estimates, and the gap of about 1.0 mW sits in the per-vertex path. The
+largest part of that path that none of the changes touches is the hold
+buffers on the history macros' inputs (about 960 of them, toggling with
+every vertex), which a later clock on those macros would remove. The power
+ratio script on the routed design decides, and these rows are estimates
+until it has run.
 
 Size
 ----
