@@ -53,8 +53,10 @@ module vsd_regs (
       req_q <= reg_req;
   end
 
+  // The command follows the port until the request is registered and then
+  // holds, so its gate enable is the request flop and never reg_req itself.
   always_ff @(posedge cfg_clk) begin
-    if (reg_req & ~req_q) begin
+    if (!req_q) begin
       cmd_write <= reg_write;
       cmd_addr <= reg_addr;
       cmd_wdata <= reg_wdata[4:0];
