@@ -23,9 +23,7 @@ module vsd (
   input  logic [5:0]   reg_addr,
   input  logic [31:0]  reg_wdata,
   output logic [31:0]  reg_rdata,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
@@ -50,6 +48,14 @@ module vsd (
     rst <= ~rst_sync_n;
   end
 
+  // gated clocks
+  logic core_clk;
+  logic fifo_clk;
+  logic unpack_clk;
+  logic lanes_clk;
+  logic blk_clk;
+  logic out_clk;
+
   // Chains are stitched in the flow.
   assign scan_out = '0;
 
@@ -60,7 +66,8 @@ module vsd (
   logic         in_fifo_empty;
 
   vsd_in_fifo u_in_fifo (
-    .clk        (clk),
+    .clk        (fifo_clk),
+    .clk_port   (clk),
     .rst        (rst),
     .in_valid   (in_valid),
     .in_ready   (in_ready),
@@ -96,7 +103,7 @@ module vsd (
   logic         unpack_empty;
 
   vsd_unpack u_unpack (
-    .clk           (clk),
+    .clk           (unpack_clk),
     .rst           (rst),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
@@ -139,7 +146,7 @@ module vsd (
   logic                  bitplane_empty;
 
   vsd_bitplane #(.LANES(LANES), .GEN_DEPTH(GEN_DEPTH)) u_bitplane (
-    .clk       (clk),
+    .clk       (core_clk),
     .rst       (rst),
     .pl_valid  (pl_valid),
     .pl_ready  (pl_ready),
@@ -172,7 +179,7 @@ module vsd (
   logic         prefix_empty;
 
   vsd_prefix #(.LANES(LANES)) u_prefix (
-    .clk      (clk),
+    .clk      (lanes_clk),
     .rst      (rst),
     .gr_valid (gr_valid),
     .gr_ready (gr_ready),
@@ -193,10 +200,10 @@ module vsd (
   logic [7:0] rv_db;
   logic [7:0] rv_dc;
   logic [1:0] rv_pred;
+  logic       ref_empty;
 
   // The reference port may hold beats for blocks still to come, so its
-  // empty output plays no part in IDLE.
-  /* verilator lint_off PINCONNECTEMPTY */
+  // empty output plays no part in IDLE. It does keep the idle gate open.
   vsd_ref_port u_ref_port (
     .clk       (clk),
     .rst       (rst),
@@ -209,9 +216,8 @@ module vsd (
     .rv_db     (rv_db),
     .rv_dc     (rv_dc),
     .rv_pred   (rv_pred),
-    .empty     ()
+    .empty     (ref_empty)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // position predictor
   logic         pos_enable;
@@ -225,7 +231,7 @@ module vsd (
   logic         pos_pred_empty;
 
   vsd_pos_pred u_pos_pred (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst        (rst),
     .pv_valid   (pv_valid),
     .pv_ready   (pv_ready),
@@ -250,9 +256,11 @@ module vsd (
 
   // block buffers
   logic blk_buf_empty;
+  logic out_busy;
 
   vsd_blk_buf u_blk_buf (
-    .clk           (clk),
+    .clk           (blk_clk),
+    .clk_out       (out_clk),
     .rst           (rst),
     .blk_valid     (blk_valid),
     .blk_ready     (blk_ready),
@@ -271,6 +279,7 @@ module vsd (
     .out_ready     (out_ready),
     .out_data      (out_data),
     .out_last      (out_last),
+    .out_busy      (out_busy),
     .empty         (blk_buf_empty)
   );
 
@@ -300,6 +309,101 @@ module vsd (
     .tab_desc_b (tab_desc_b),
     .tab_pos_a  (tab_pos_a),
     .tab_pos_b  (tab_pos_b)
+  );
+
+  // generic components in flight
+  // The bank offers no row of a component before its last plane group, so
+  // counting from the first group keeps the lanes' gate open in time.
+  logic       generic_in;
+  logic       generic_out;
+  logic [3:0] generic_count;
+  logic [3:0] generic_count_next;
+
+  assign generic_in = pl_valid & pl_ready & ~pl_pos & pl_first;
+  assign generic_out = gr_valid & gr_ready & gr_last;
+  assign generic_count_next = generic_count + 4'(generic_in) - 4'(generic_out);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      generic_count <= '0;
+    else
+      generic_count <= generic_count_next;
+  end
+
+  // gate enables
+  // Each enable is a root-clock flop set a cycle before its registers can
+  // load, and rst_next keeps every gate open through the reset and one
+  // cycle after it.
+  logic rst_next;
+  logic fifo_wake;
+  logic unpack_wake;
+  logic lanes_wake;
+  logic blk_wake;
+  logic core_wake;
+  logic idle_open;
+  logic fifo_open;
+  logic unpack_open;
+  logic lanes_open;
+  logic blk_open;
+  logic out_open;
+
+  assign rst_next = ~rst_sync_n;
+  assign fifo_wake = (in_valid & in_ready) | ~in_fifo_empty;
+  assign unpack_wake = ~in_fifo_empty | ~unpack_empty;
+  assign lanes_wake = (generic_count_next != 4'd0) | (generic_count != 4'd0) | ~prefix_empty;
+  assign blk_wake = ~in_fifo_empty | ~unpack_empty | ~blk_buf_empty;
+  assign core_wake = fifo_wake | unpack_wake | lanes_wake | blk_wake | out_busy | ~bitplane_empty | ~pos_pred_empty | ~ref_empty;
+
+  always_ff @(posedge clk) begin
+    idle_open <= rst_next | core_wake;
+    fifo_open <= rst_next | fifo_wake;
+    unpack_open <= rst_next | unpack_wake;
+    lanes_open <= rst_next | lanes_wake;
+    blk_open <= rst_next | blk_wake;
+    out_open <= rst_next | out_busy;
+  end
+
+  // architectural gates
+  vsd_icg u_gate_idle (
+    .clk     (clk),
+    .en      (idle_open),
+    .test_en (scan_en),
+    .gclk    (core_clk)
+  );
+
+  vsd_icg u_gate_fifo (
+    .clk     (core_clk),
+    .en      (fifo_open),
+    .test_en (scan_en),
+    .gclk    (fifo_clk)
+  );
+
+  vsd_icg u_gate_unpack (
+    .clk     (core_clk),
+    .en      (unpack_open),
+    .test_en (scan_en),
+    .gclk    (unpack_clk)
+  );
+
+  vsd_icg u_gate_lanes (
+    .clk     (core_clk),
+    .en      (lanes_open),
+    .test_en (scan_en),
+    .gclk    (lanes_clk)
+  );
+
+  vsd_icg u_gate_blk (
+    .clk     (core_clk),
+    .en      (blk_open),
+    .test_en (scan_en),
+    .gclk    (blk_clk)
+  );
+
+  vsd_icg u_gate_out (
+    .clk     (core_clk),
+    .en      (out_open),
+    .test_en (scan_en),
+    .gclk    (out_clk)
   );
 
 endmodule

@@ -4,10 +4,12 @@
 // buffer, position rows first when both want the port, and a block is
 // released for output once all its rows are in. Released blocks are read
 // row 0 upward into the output register and its two-entry skid, and the
-// next block's reads follow the last row without a gap.
+// next block's reads follow the last row without a gap. The output register
+// and skid run on clk_out, whose gate the top opens from out_busy.
 
 module vsd_blk_buf (
   input  logic         clk,
+  input  logic         clk_out,
   input  logic         rst,
   input  logic         blk_valid,
   output logic         blk_ready,
@@ -26,6 +28,7 @@ module vsd_blk_buf (
   input  logic         out_ready,
   output logic [255:0] out_data,
   output logic         out_last,
+  output logic         out_busy,
   output logic         empty
 );
 
@@ -41,7 +44,10 @@ module vsd_blk_buf (
   logic       alloc_sel;
   logic       drain_sel;
   logic [4:0] take_count;
-  logic [5:0] drain_row;
+
+  // Loaded on issue, which depends on out_ready, so synthesis keeps its
+  // data mux rather than a leaf gate.
+  (* vsd_keep_mux *) logic [5:0] drain_row;
 
   // work lists
   // The buffer named by drain_sel holds the older block, so each stream
@@ -235,7 +241,7 @@ module vsd_blk_buf (
   logic [255:0] ram_rdata [2];
   logic [1:0]   read_to;
   logic         read_ce [2];
-  logic [5:0]   read_addr [2];
+  logic [5:0]   read_addr;
 
   assign read_to[0] = issue & ~drain_sel;
   assign read_to[1] = issue & drain_sel;
@@ -249,18 +255,17 @@ module vsd_blk_buf (
     end
   end
 
+  // Only the buffer being drained reads, and drain_row moves only on an
+  // issue, so one address loaded in every cycle serves both macros.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (read_to[b])
-        read_addr[b] <= drain_row;
-    end
+    read_addr <= drain_row;
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       ram_ce[b] = write_to[b] | read_ce[b];
       ram_we[b] = write_to[b];
-      ram_addr[b] = write_to[b] ? write_row : read_addr[b];
+      ram_addr[b] = write_to[b] ? write_row : read_addr;
     end
   end
 
@@ -315,7 +320,7 @@ module vsd_blk_buf (
   // straight into the head as well when the skid is empty. Only the head
   // then depends on out_ready.
   logic [256:0] read_beat;
-  logic [256:0] head;
+  (* vsd_keep_mux *) logic [256:0] head;
   logic [256:0] skid [2];
   logic         skid_write;
   logic         skid_read;
@@ -330,12 +335,12 @@ module vsd_blk_buf (
   assign skid_push = read_data_valid & ~bypass;
   assign skid_pop = head_free & (skid_count != 2'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_out) begin
     if (read_data_valid)
       skid[skid_write] <= read_beat;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_out) begin
     if (rst) begin
       skid_write <= 1'b0;
       skid_read <= 1'b0;
@@ -351,7 +356,7 @@ module vsd_blk_buf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_out) begin
     if (rst)
       head_valid <= 1'b0;
     else if (head_free)
@@ -359,7 +364,7 @@ module vsd_blk_buf (
   end
 
   // out_last is reset with out_valid, so it is never unknown.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_out) begin
     if (rst)
       head[256] <= 1'b0;
     else if (skid_pop)
@@ -368,7 +373,7 @@ module vsd_blk_buf (
       head[256] <= read_beat[256];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_out) begin
     if (skid_pop)
       head[255:0] <= skid[skid_read][255:0];
     else if (bypass)
@@ -376,6 +381,7 @@ module vsd_blk_buf (
   end
 
   assign out_valid = head_valid & ~rst;
+  assign out_busy = read_cmd | read_data_valid | head_valid;
   assign out_last = head[256];
   assign out_data = head[255:0];
   assign empty = (record_count == 3'd0) & ~(|busy) & ~read_cmd & ~read_data_valid & ~head_valid;

@@ -4,10 +4,12 @@
 // flops and land in an output register with a two-entry skid, so beat_data
 // comes from flops and one beat per cycle moves in and out at once.
 // in_ready is computed a cycle ahead and assumes a beat in flight at the
-// port.
+// port. The port register runs on clk_port, which is never gated, and the
+// rest on clk, which the top stops while the buffer is empty.
 
 module vsd_in_fifo (
   input  logic         clk,
+  input  logic         clk_port,
   input  logic         rst,
   input  logic         in_valid,
   output logic         in_ready,
@@ -27,7 +29,7 @@ module vsd_in_fifo (
   assign in_ready = ready_q & ~rst;
   assign accept = in_valid & in_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_port) begin
     if (rst)
       port_valid <= 1'b0;
     else if (accept | port_valid)
@@ -38,7 +40,7 @@ module vsd_in_fifo (
   // never waits on in_valid from the port. The data is forced to zero
   // without in_valid, so an idle source that leaves noise on in_data does not
   // toggle it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_port) begin
     if (ready_q)
       port_data <= in_data & {128{in_valid}};
   end
@@ -119,7 +121,7 @@ module vsd_in_fifo (
   end
 
   // Leave room for a beat accepted this cycle that is not counted yet.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_port) begin
     if (rst)
       ready_q <= 1'b0;
     else
