@@ -102,19 +102,32 @@ module vsd_regs (
   assign do_write = access & cmd_write;
 
   // descriptor tables
+  // Each table loads whole, with the reset inside the enable, so that
+  // synthesis gives it one leaf gate. Per-slot enables of three flops would
+  // leave all 96 flops clocked in every cycle on the root clock.
+  logic        write_a;
+  logic        write_b;
+  logic [47:0] desc_next_a;
+  logic [47:0] desc_next_b;
+
+  assign write_a = do_write & is_desc_a;
+  assign write_b = do_write & is_desc_b;
+
+  always_comb begin
+    desc_next_a = tab_desc_a;
+    desc_next_b = tab_desc_b;
+    desc_next_a[3 * cmd_addr[3:0] +: 3] = cmd_wdata[2:0];
+    desc_next_b[3 * cmd_addr[3:0] +: 3] = cmd_wdata[2:0];
+  end
+
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 16; slot++) begin
-      if (rst) begin
-        tab_desc_a[3 * slot +: 3] <= '0;
-        tab_desc_b[3 * slot +: 3] <= '0;
-      end
-      else begin
-        if (do_write & is_desc_a & (cmd_addr[3:0] == 4'(slot)))
-          tab_desc_a[3 * slot +: 3] <= cmd_wdata[2:0];
-        if (do_write & is_desc_b & (cmd_addr[3:0] == 4'(slot)))
-          tab_desc_b[3 * slot +: 3] <= cmd_wdata[2:0];
-      end
-    end
+    if (rst | write_a)
+      tab_desc_a <= rst ? '0 : desc_next_a;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | write_b)
+      tab_desc_b <= rst ? '0 : desc_next_b;
   end
 
   always_ff @(posedge clk) begin
@@ -151,13 +164,9 @@ module vsd_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      last_table <= 1'b0;
-      header_count <= '0;
-    end
-    else if (hdr_valid) begin
-      last_table <= hdr_table;
-      header_count <= header_count + 8'd1;
+    if (rst | hdr_valid) begin
+      last_table <= ~rst & hdr_table;
+      header_count <= rst ? 8'd0 : header_count + 8'd1;
     end
   end
 
