@@ -305,10 +305,12 @@ The output register of the block buffers and its skid take their own clock
 input ``clk_out`` from ``u_gate_out``. The output register loads on a select
 that depends on ``out_ready``, and a leaf gate on that select would place
 ``out_ready`` on a gate enable in the same cycle (four such gates, 101 to
-130 ps early, in the clock report of s04 on r09). The output register and
-the drain row counter therefore carry the attribute ``vsd_keep_mux``, and
-synthesis must keep their data mux in place of a leaf gate. The read
-address is loaded from the drain row in every cycle, so it needs no enable.
+130 ps early, in the clock report of s04 on r09). The output register
+therefore carries the attribute ``vsd_keep_mux``, and synthesis must keep
+its data mux in place of a leaf gate. The read address is loaded from the
+drain row in every cycle, so it needs no enable. The drain row itself has a
+synchronous reset ahead of its enable, which synthesis never turns into a
+gate.
 In the register port, the command flops load in every ``cfg_clk`` cycle
 while no request is registered and hold from the edge that registers one,
 which leaves ``reg_req`` on the request flop alone.
@@ -580,8 +582,7 @@ queue runs only for the 8 output beats of each 32-vertex block. About a
 third of the sinks of the old tree stay active, which leaves about 0.7 mW
 of the tree above the leaf gates and the 1.1 mW below the open ones that
 s04 shows over idle. In the cells, the stopped gates of the lanes and the
-generic bank save about 0.3 mW, and the write bus of the block buffers,
-which now holds the last writer's data between writes, about 0.1 mW.
+generic bank save about 0.3 mW.
 
 The per-vertex path (predictor, reference port, read side of the position
 bank and row writes) was 2.9 mW in runs/p01. We estimate what the changes to
@@ -589,21 +590,21 @@ the predictor and the banks save there: the ring of the last four vertices
 about 0.2 mW (runs/p01), reading the position bank a row of four vertices at
 a time about 0.3 mW, and loads on valid alone with held buses about 0.2 mW,
 since this stream has a vertex in nearly every cycle. That is 2.2 mW. The
-budget needs 1.2 mW.
+budget needs 1.1 mW.
 
 ===============================  =========  ===========  ===========
 Positions, mW                    s04        estimate     budget
 ===============================  =========  ===========  ===========
 leakage                          1.12       0.56         0.56
 clock tree                       3.53       1.80         1.80
-per-vertex path                  2.90       2.20         1.20
-other cells                      2.44       2.04         2.04
-total                            9.99       6.60         5.60
-ratio to full load               55.0%      38.8%        32.9%
+per-vertex path                  2.90       2.20         1.10
+other cells                      2.44       2.14         2.14
+total                            9.99       6.70         5.60
+ratio to full load               55.0%      39.4%        32.9%
 ===============================  =========  ===========  ===========
 
 Idle closes with room to spare. The position-only ratio does not close on
-these estimates, and the gap of about 1.0 mW sits in the per-vertex path. The
+these estimates, and the gap of about 1.1 mW sits in the per-vertex path. The
 largest part of that path that none of the changes touches is the hold
 buffers on the history macros' inputs (about 960 of them, toggling with
 every vertex), which a later clock on those macros would remove. The power

@@ -44,10 +44,7 @@ module vsd_blk_buf (
   logic       alloc_sel;
   logic       drain_sel;
   logic [4:0] take_count;
-
-  // Loaded on issue, which depends on out_ready, so synthesis keeps its
-  // data mux rather than a leaf gate.
-  (* vsd_keep_mux *) logic [5:0] drain_row;
+  logic [5:0] drain_row;
 
   // work lists
   // The buffer named by drain_sel holds the older block, so each stream
@@ -319,6 +316,8 @@ module vsd_blk_buf (
   // Read data is always written into the skid entry at skid_write, and
   // straight into the head as well when the skid is empty. Only the head
   // then depends on out_ready.
+  // The head loads on a select that depends on out_ready, so synthesis
+  // keeps its data mux rather than a leaf gate, and clk_out gates it.
   logic [256:0] read_beat;
   (* vsd_keep_mux *) logic [256:0] head;
   logic [256:0] skid [2];
