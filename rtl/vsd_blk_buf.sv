@@ -316,10 +316,8 @@ module vsd_blk_buf (
   // Read data is always written into the skid entry at skid_write, and
   // straight into the head as well when the skid is empty. Only the head
   // then depends on out_ready.
-  // The head loads on a select that depends on out_ready, so synthesis
-  // keeps its data mux rather than a leaf gate, and clk_out gates it.
   logic [256:0] read_beat;
-  (* vsd_keep_mux *) logic [256:0] head;
+  logic [256:0] head;
   logic [256:0] skid [2];
   logic         skid_write;
   logic         skid_read;
@@ -372,6 +370,9 @@ module vsd_blk_buf (
       head[256] <= read_beat[256];
   end
 
+  // The head loads on a select that depends on out_ready, so synthesis
+  // keeps its data mux rather than a leaf gate, and clk_out gates it.
+  (* vsd_keep_mux *)
   always_ff @(posedge clk_out) begin
     if (skid_pop)
       head[255:0] <= skid[skid_read][255:0];
