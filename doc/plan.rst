@@ -194,7 +194,8 @@ starts with ``u_gate_``, with ``scan_en`` on its test input. The flow finds
 them by that name, builds the tree from the root to them and then below each
 of them, and does not split them. The bit-plane decoder and the position
 predictor take the idle gate's clock and keep their unit gates inside their
-own modules.
+own modules. The gates add about 380 cells to the synthesized netlist (46,317
+against 45,942), most of them the 256 data muxes of the output register.
 
 =================  ===============  ===========  =======================================  ====================================
 Instance           Parent           Enable flop  Drives                                   Open
@@ -556,13 +557,14 @@ total                            18.15      17.0
 
 The targets are then 2.2 mW for idle and 5.6 mW for positions.
 
-At idle only the root clock runs. It reaches the six architectural gates and
-the flops that stay on it: the input port register (130 flops, whose data
-loads zeros while ``in_ready`` is up), the reference port, the register port
-with its tables behind their leaf gates, and the enables. That is about 250
-of the roughly 2,400 sinks that the tree drove before (every leaf gate after
-the flow's split into groups of eight, and the ungated flops), so the tree
-falls to about a tenth.
+At idle only the root clock runs. In the synthesized netlist it reaches the
+idle gate, 31 flops that load in every cycle (reset, enables, the generic
+count, handshake flops of the ports and the register port's
+synchronizers) and ten leaf gates. Two of those stay open while the ports
+are ready, the data registers of ``in_`` and ``ref_`` (154 flops, which
+load zeros without a valid). After the flow's split into groups of eight
+that is about 80 sinks, against roughly 2,400 before (every leaf gate after
+the split, and 411 ungated flops), so the tree falls to a small fraction.
 
 ===============================  =========  ===========
 Idle, mW                         s04        estimate
