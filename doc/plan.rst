@@ -223,8 +223,8 @@ cycle, taken from the unit's own state and from the unit upstream:
 ================  ===========================================================================
 Enable flop       Set when, in the cycle before
 ================  ===========================================================================
-idle_open         ``rst`` is due next, any other enable is set, or the bit-plane decoder, the
-                  predictor or the reference port is not empty
+idle_open         ``rst`` is due next, any other enable is set on the same edge, or the
+                  bit-plane decoder, the predictor or the reference port is not empty
 fifo_open         ``rst`` is due next, a beat is accepted on ``in_``, or the input buffer is not
                   empty
 unpack_open       ``rst`` is due next, or the input buffer or the unpacker is not empty

@@ -114,10 +114,10 @@ module vsd_regs (
   assign write_b = do_write & is_desc_b;
 
   always_comb begin
-    desc_next_a = tab_desc_a;
-    desc_next_b = tab_desc_b;
-    desc_next_a[3 * cmd_addr[3:0] +: 3] = cmd_wdata[2:0];
-    desc_next_b[3 * cmd_addr[3:0] +: 3] = cmd_wdata[2:0];
+    for (int slot = 0; slot < 16; slot++) begin
+      desc_next_a[3 * slot +: 3] = (cmd_addr[3:0] == 4'(slot)) ? cmd_wdata[2:0] : tab_desc_a[3 * slot +: 3];
+      desc_next_b[3 * slot +: 3] = (cmd_addr[3:0] == 4'(slot)) ? cmd_wdata[2:0] : tab_desc_b[3 * slot +: 3];
+    end
   end
 
   always_ff @(posedge clk) begin
