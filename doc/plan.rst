@@ -194,8 +194,9 @@ starts with ``u_gate_``, with ``scan_en`` on its test input. The flow finds
 them by that name, builds the tree from the root to them and then below each
 of them, and does not split them. The bit-plane decoder and the position
 predictor take the idle gate's clock and keep their unit gates inside their
-own modules. The gates add about 380 cells to the synthesized netlist (46,317
-against 45,942), most of them the 256 data muxes of the output register.
+own modules. The gates add about 350 cells to the synthesized netlist
+(46,288 against 45,942, and 50 um² of area), most of them the 256 data muxes
+of the output register.
 
 =================  ===============  ===========  =======================================  ====================================
 Instance           Parent           Enable flop  Drives                                   Open
