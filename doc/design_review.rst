@@ -146,10 +146,10 @@ it.
      - medium
      - The generic bank is eight components deep, which covers 25 cycles of
        header and position planes. ``test=wide`` rose from 0.817 to 0.940
-       words per lane cycle. Still open: the unpacker sends planes of one
-       component per group, so this block needs 64 unpacker cycles for 60
-       beats and cannot exceed 0.9375 until a group can carry the end of one
-       component and the start of the next.
+       words per lane cycle. A plane group then became the rest of a beat,
+       which can close one component and open the next, so the block needs
+       58 unpacker cycles for 60 beats, and ``test=wide`` reads 0.9924 on
+       the RTL.
      - ``test=wide`` (figure ``bench_wide_words_per_lane_cycle``)
 
 Implementation found more faults in the design as first written. Each

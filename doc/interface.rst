@@ -274,9 +274,11 @@ Positions are decoded at one vertex per cycle, and generic components at one
 four cycles and the output carries one beat per cycle. A block of ``B``
 output beats then leaves at one beat per cycle when three conditions hold:
 
-* Its unpacker cycles, ``U = 1 + sum of max(1, ceil(w/4))`` over its
-  components, are at most ``B``. The unpacker takes the header in one cycle
-  and then at most four plane words of one component per cycle.
+* Its unpacker cycles ``U`` are at most ``B``. The unpacker takes the
+  header in one cycle and then one plane group per cycle. A group is the
+  rest of a beat up to the end of the second component that it reaches, so
+  ``U`` is about one more than the block's beats of planes, and one more
+  again for each beat on which a third component would open.
 * The header and position planes of the next block take at most 32 unpacker
   cycles. The generic bank holds eight components, which is 32 cycles of lane
   work, and it must keep the lanes busy while these pass. Any position width
@@ -296,16 +298,15 @@ The throughput figure ``words_per_lane_cycle`` is every 32-bit word on
 first to the last output beat of the run. On the full-load workload (a
 position and 13 generic components at widths that average about 12 bits) it
 must be at least 0.95. That workload meets the conditions, with about
-``1 + 16*3 = 49`` unpacker cycles for 60 beats and ``1 + 3*3 = 10`` cycles of
+49 unpacker cycles for 60 beats and ``1 + 3*3 = 10`` cycles of
 header and position planes against the bank's 32. On a position-only stream
 the decoder must take at least 0.95 position vertices per cycle, counted over
 the same window.
 
-A block with 32-bit positions and 13 generic components of width 10 falls
-outside the first condition, with ``1 + 3*8 + 13*3 = 64`` unpacker cycles for
-60 beats, although it carries only 230 words (3.83 a beat). Such a stream is
-bound by the unpacker at 60/64 of full rate. The bench run ``test=wide``
-measures it (runs/r01_trial_netlist.rst gives the figure).
+A block with 32-bit positions and 13 generic components of width 10 carries
+230 words (3.83 a beat) in 58 beats, and takes 58 unpacker cycles for its 60
+output beats, so it meets the first condition. The bench run ``test=wide``
+measures it.
 
 Registers
 ---------
