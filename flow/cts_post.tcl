@@ -249,12 +249,19 @@ repair_timing_helper -hold
 # Hold mending
 # Repair can leave a few endpoints short (RSZ-0064). In r10 the first stage of the request
 # synchronizer, a crossing that the shift mode times, stayed at -84 ps. Each endpoint that still
-# misses hold gets a delay cell at its pin, one a round, until it meets hold.
+# misses hold gets a delay cell at its pin, one a round, until it meets hold, but only while its
+# setup slack keeps 120 ps, about one delay cell at SS and a margin. In r11 mending without that
+# bound put six cells on a register-port path and cost it 500 ps of setup.
 set mended 0
 for {set round 0} {$round < 6} {incr round} {
   set short {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    lappend short [get_property $path_end endpoint]
+    set pin [get_property $path_end endpoint]
+    set setup [get_property $pin slack_max]
+    if { $setup ne "INF" && $setup < 120 } {
+      continue
+    }
+    lappend short $pin
   }
   if { ![llength $short] } {
     break
