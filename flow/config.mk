@@ -83,10 +83,12 @@ export POST_CTS_TCL = $(VSD_ROOT)/flow/cts_post.tcl
 export VSD_FUNC_SDC = $(VSD_ROOT)/constraints/vsd_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export VSD_VT_RECOVER = $(VSD_ROOT)/flow/vt_recover.tcl
-# The registers sit one to three clock gates below the root, so the builder balances the
-# number of levels across the gated and the free branches.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 20 -buf_list BUFx12_ASAP7_75t_L -balance_levels
+# The builder balances the gated branches by their insertion delay. Balancing the number of
+# levels as well (-balance_levels) added 128 delay buffers and clocked the root-clock port
+# registers 56 ps after the register mean, whose inputs then took hold buffers (runs/r11).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 # The macros' 50 ps input hold is in their view, so the margin covers only the step from
 # placement estimates to extracted wires at the fast corner. Global route repairs hold again
 # with the same margin. At 10 ps, 10,208 of the 11,401 endpoints inside the margin at FF were
