@@ -68,7 +68,8 @@
       "+test=errors",
       "+test=padding",
       "+test=refs +seed=4",
-      "+test=wide"
+      "+test=wide",
+      "+test=wakeup +seed=5"
     ]
   },
   "spec": "doc/interface.rst",

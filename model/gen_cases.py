@@ -461,6 +461,42 @@ def after_reset():
     return encoder, setup(table_a, table_b)
 
 
+def wakeup_select(block):
+    """Table of each wakeup block. The pattern shifts by one every 40 blocks, so each gap length
+    of the bench (1 + block mod 40) meets both tables."""
+    return (block + block // 40) % 2
+
+
+def wakeup():
+    encoder = Encoder(seed=19)
+    terrain = Terrain(seed=19)
+    rng = random.Random(19)
+    table_a = Table.make(True, {4: S16, 9: S8})
+
+    # slot 1 of a POS table is ignored, so the bench can rewrite it at any time
+    table_a.desc[1] = 0b010
+    positions_only = Table.make(True)
+    generics_only = Table.make(False, {0: S32, 2: S8, 11: S16})
+    selects = [wakeup_select(block) for block in range(120)]
+    last_first = max(block for block in range(60) if selects[block] == 1)
+    first_second = min(block for block in range(60, 120) if selects[block] == 1)
+    program = setup(table_a, positions_only)
+    program += rewrite(positions_only, generics_only, 1, last_first + 1, first_second)
+
+    position_index = 0
+    for block, select in enumerate(selects):
+        table = table_a if select == 0 else positions_only if block < 60 else generics_only
+        positions = refs = None
+        if table.pos:
+            first = position_index
+            positions = [terrain.vertex(index)["position"] for index in range(first, first + VERTICES)]
+            refs = [varied_refs(rng, terrain, index) for index in range(first, first + VERTICES)]
+            position_index += VERTICES
+        generics = [walk(rng, size, 1 << rng.randint(2, size - 3)) for size in table.generic_sizes()]
+        encoder.block(select, table, positions, refs, generics)
+    return encoder, program
+
+
 # checking and writing
 
 def check_case(name, encoder, program, result):
@@ -532,6 +568,7 @@ BUILDERS = {
     "errors": errors,
     "padding": padding,
     "after_reset": after_reset,
+    "wakeup": wakeup,
 }
 
 

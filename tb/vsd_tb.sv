@@ -21,9 +21,11 @@ module vsd_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int RUN_LIMIT = 600000;
   localparam int IDLE_CYCLES = 3000;
+  localparam int GAP_LENGTHS = 40;
 
   localparam logic [5:0] STATUS_ADDR = 6'h30;
   localparam logic [5:0] SCRATCH_ADDR = 6'h1f;
+  localparam logic [5:0] IGNORED_ADDR = 6'h01;
   localparam logic [15:0] ERROR_BITS = 16'h001c;
 
   // Ports
@@ -116,6 +118,8 @@ module vsd_tb;
   logic poll_input = 1'b0;
   logic master_busy = 1'b0;
   logic program_running = 1'b0;
+  int program_serial = 0;
+  int request_rises = 0;
   logic [31:0] reg_random = 32'h1234_5678;
 
   // Results
@@ -153,6 +157,15 @@ module vsd_tb;
   int out_index = 0;
   int first_out_cycle = -1;
   int last_out_cycle = -1;
+  int out_blocks = 0;
+
+  // Wake-up pacing
+  logic pace_on = 1'b0;
+  int in_open = 0;
+  int ref_open = 0;
+  int pause_beat = -1;
+  int pause_until = 0;
+  logic hold_out = 1'b0;
 
   logic [31:0] in_random = 32'h0000_0001;
   logic [31:0] ref_random = 32'h0000_0002;
@@ -280,6 +293,7 @@ module vsd_tb;
       out_index <= 0;
       first_out_cycle <= -1;
       last_out_cycle <= -1;
+      out_blocks <= 0;
       case_start_cycle <= cycle;
     end
     active = traffic_on && case_id == case_seen && case_epoch == reset_epoch && !hold_inputs;
@@ -321,6 +335,12 @@ module vsd_tb;
         offer = active && in_next < in_count && cycle >= case_start_cycle + in_delay;
         if (offer && block_next < block_count && in_next == int'(blk_mem[block_next])) begin
           offer = reg_done >= gate_need[block_next];
+          if (pace_on) begin
+            offer = offer && block_next < in_open;
+          end
+        end
+        if (offer && in_next == pause_beat) begin
+          offer = cycle >= pause_until;
         end
         if (offer && stall_in) begin
           offer = in_next_random[7:0] < in_threshold;
@@ -344,13 +364,16 @@ module vsd_tb;
         if (offer && stall_ref) begin
           offer = ref_next_random[7:0] < ref_threshold;
         end
+        if (offer && pace_on) begin
+          offer = ref_next < ref_open;
+        end
         ref_valid <= offer;
         ref_data <= offer ? ref_mem[ref_next] : {ref_next_random, ~ref_random};
       end
     end
 
     // output sink
-    out_ready <= rise_cycle >= 0 && (!stall_out || out_next_random[7:0] < out_threshold);
+    out_ready <= rise_cycle >= 0 && !hold_out && (!stall_out || out_next_random[7:0] < out_threshold);
 
     // output checker
     if (out_move && rise_cycle >= 0) begin
@@ -363,6 +386,9 @@ module vsd_tb;
                        test_name, loaded_case, out_index, cycle, out_mem[out_index][256], out_mem[out_index][255:0], out_last, out_data));
       end
       out_index <= out_index + 1;
+      if (out_last) begin
+        out_blocks <= out_blocks + 1;
+      end
       if (first_out_cycle < 0) begin
         first_out_cycle <= cycle;
       end
@@ -482,6 +508,7 @@ module vsd_tb;
       reg_addr = address;
       reg_wdata = data;
       reg_req = 1'b1;
+      request_rises++;
 
       interrupted = 1'b0;
       waited = 0;
@@ -596,7 +623,9 @@ module vsd_tb;
   endfunction
 
   // Register program of the case
-  task automatic run_program(input int epoch);
+  // A program that a core reset has left behind stops, and never touches
+  // the state of the case that was started after it.
+  task automatic run_program(input int epoch, input int serial);
     logic [31:0] value;
     logic [31:0] expected;
     logic [7:0] wait_count;
@@ -604,16 +633,28 @@ module vsd_tb;
     logic [5:0] address;
     logic [31:0] data;
 
-    for (int access = 0; access < reg_count; access++) begin
+    // requests that rise this close to a core reset may or may not take effect
+    while (epoch == reset_epoch && (core_reset_count != 0 || rise_cycle < fall_cycle || cycle - rise_cycle < 6)) begin
+      @(negedge clk);
+    end
+
+    for (int access = 0; access < reg_count && serial == program_serial; access++) begin
       wait_count = reg_mem[access][47:40];
       write = reg_mem[access][39];
       address = reg_mem[access][37:32];
       data = reg_mem[access][31:0];
+      // Two cfg_clk cycles between polls let another access in. Paced
+      // blocks leave one at a time, so there the program first waits for
+      // the blocks to leave and keeps the register port quiet meanwhile.
+      if (pace_on) begin
+        wait (out_blocks >= int'(wait_count) || epoch != reset_epoch);
+      end
       while (wait_count != 0 && epoch == reset_epoch) begin
         reg_read_value(STATUS_ADDR, value);
         if (headers_seen(value) >= wait_count) begin
           break;
         end
+        repeat (2) @(negedge cfg_clk);
       end
       if (epoch != reset_epoch) begin
         break;
@@ -631,9 +672,13 @@ module vsd_tb;
                          access, address, value, expected));
         end
       end
-      reg_done = access + 1;
+      if (serial == program_serial) begin
+        reg_done = access + 1;
+      end
     end
-    program_running = 1'b0;
+    if (serial == program_serial) begin
+      program_running = 1'b0;
+    end
   endtask
 
   // IDLE must stay clear while accepted input still owes out beats. With
@@ -689,9 +734,10 @@ module vsd_tb;
     check_on = 1'b1;
     @(negedge clk);
     program_running = 1'b1;
+    program_serial++;
     busy_reads = 0;
     fork
-      run_program(reset_epoch);
+      run_program(reset_epoch, program_serial);
       busy_check(reset_epoch, case_id);
     join_none
   endtask
@@ -992,6 +1038,109 @@ module vsd_tb;
     check_status(16'h0001, "STATUS when idle");
   endtask
 
+  // Wake-up
+  // Each block is offered only once the block before it has left and the
+  // decoder has then stayed idle for a gap of 1 to GAP_LENGTHS cycles. The
+  // reference alignment (phase) and the variant change with the block so
+  // that every gap length meets each of them once.
+  task automatic open_block(input int block, input int gap, input int phase, input int refs_next);
+    in_open = block + 1;
+    if (block % 2 == 1) begin
+      pause_beat = int'(blk_mem[block]) + 1;
+      pause_until = cycle + gap + 1;
+    end
+    if (phase == 2) begin
+      repeat (gap) @(negedge clk);
+    end
+    ref_open = refs_next;
+  endtask
+
+  task automatic write_at_wakeup(input logic [2:0] value, input int block);
+    reg_write_value(IGNORED_ADDR, 32'(value));
+    reg_expect(IGNORED_ADDR, 32'(value), $sformatf("register written as block %0d woke the decoder", block));
+  endtask
+
+  task automatic pace_blocks();
+    int gap;
+    int phase;
+    int variant;
+    int lead;
+    int refs_before;
+    int refs_next;
+    int rises;
+    logic select;
+    logic [31:0] expected;
+    logic [2:0] value;
+
+    refs_before = 0;
+    for (int block = 0; block < block_count && case_epoch == reset_epoch; block++) begin
+      gap = 1 + block % GAP_LENGTHS;
+      phase = block / GAP_LENGTHS % 3;
+      variant = block % 3;
+      value = 3'(block);
+
+      // previous block out and its table written
+      while ((out_blocks < block || reg_done < gate_need[block]) && case_epoch == reset_epoch) begin
+        @(negedge clk);
+      end
+      select = in_mem[blk_mem[block]][0];
+      refs_next = refs_before + (shadow[6'h20 + 6'(select)][0] ? 32 : 0);
+
+      if (variant == 0) begin
+        expected = {16'h0, 8'(header_base + block), 6'd0, block > 0 ? in_mem[blk_mem[block - 1]][0] : 1'b0, 1'b1};
+        reg_expect(STATUS_ADDR, expected, $sformatf("STATUS while idle before block %0d", block));
+        reg_write_value(IGNORED_ADDR, 32'(value));
+        reg_expect(IGNORED_ADDR, 32'(value), $sformatf("register written while idle before block %0d", block));
+      end
+      if (variant == 2) begin
+        hold_out = 1'b1;
+      end
+
+      lead = phase == 1 ? gap / 2 : 0;
+      repeat (gap - 1 - lead) @(negedge clk);
+      if (lead > 0) begin
+        ref_open = refs_next;
+        repeat (lead) @(negedge clk);
+      end
+
+      if (variant == 1) begin
+        while (master_busy) begin
+          @(negedge clk);
+        end
+        rises = request_rises;
+        fork
+          write_at_wakeup(value, block);
+        join_none
+        wait (request_rises > rises);
+        repeat (block / 3 % 12) @(negedge clk);
+        open_block(block, gap, phase, refs_next);
+      end else begin
+        open_block(block, gap, phase, refs_next);
+      end
+
+      if (variant == 2) begin
+        while (out_valid !== 1'b1 && case_epoch == reset_epoch) begin
+          @(negedge clk);
+        end
+        repeat (block / 3 % 6) @(negedge clk);
+        hold_out = 1'b0;
+      end
+      refs_before = refs_next;
+    end
+  endtask
+
+  task automatic run_wakeup();
+    load_case("wakeup");
+    pace_on = 1'b1;
+    in_open = 0;
+    ref_open = 0;
+    start_case(0, 0);
+    pace_blocks();
+    finish_case();
+    pace_on = 1'b0;
+    pause_beat = -1;
+  endtask
+
   task automatic print_figure(input string name, input real value);
     $display("FIGURE %s %0.4f", name, value);
   endtask
@@ -1085,6 +1234,9 @@ module vsd_tb;
       "wide": begin
         play("wide", 0, 0);
         print_figure("wide_words_per_lane_cycle", real'(8 * out_count) / LANES / out_span());
+      end
+      "wakeup": begin
+        run_wakeup();
       end
       "idle": begin
         run_idle();
