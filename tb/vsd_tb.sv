@@ -22,6 +22,7 @@ module vsd_tb;
   localparam int RUN_LIMIT = 600000;
   localparam int IDLE_CYCLES = 3000;
   localparam int GAP_LENGTHS = 40;
+  localparam int STUCK_LIMIT = 4000;
 
   localparam logic [5:0] STATUS_ADDR = 6'h30;
   localparam logic [5:0] SCRATCH_ADDR = 6'h1f;
@@ -933,6 +934,38 @@ module vsd_tb;
     end
   endtask
 
+  // Sink stopped until every stream waits with valid high and ready low
+  task automatic wait_stuck(input string what);
+    int waited;
+    hold_out = 1'b1;
+    waited = 0;
+    while (!(in_valid && in_ready === 1'b0 && ref_valid && ref_ready === 1'b0 && out_valid === 1'b1)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > STUCK_LIMIT) begin
+        abort_run($sformatf("%s: %s, streams not all stalled after %0d cycles (in %b/%b ref %b/%b out %b)", test_name,
+                            what, waited, in_valid, in_ready, ref_valid, ref_ready, out_valid));
+      end
+    end
+  endtask
+
+  // The next case is armed while rst_n is low, so its first reference beat
+  // is offered in the first cycle after rst_n rises, beside the all-zero in
+  // beat. Its set-up waits until the core may take accesses again.
+  task automatic reset_into_case(input string name, input string what);
+    core_reset(1'b1);
+    @(negedge rst_n);
+    repeat (3) @(negedge clk);
+    load_case(name);
+    header_base = 1;
+    start_case(0, 0);
+    @(posedge rst_n);
+    hold_out = 1'b0;
+    drain_case();
+    expect_status(case_status(), {name, " final STATUS after ", what});
+    header_base = header_base + block_count;
+  endtask
+
   task automatic run_resets();
     int cfg_length;
     int clk_length;
@@ -1004,6 +1037,17 @@ module vsd_tb;
     wait_core_ready();
     header_base = 0;
     check_status(16'h0101, "STATUS after a core reset with error bits set");
+
+    // core reset with every stream stalled in mid-handshake
+    load_case("positions");
+    start_case(0, 0);
+    wait_beats(out_count / 4);
+    wait_stuck("before a core reset");
+    reset_into_case("after_reset", "a core reset with every stream stalled");
+
+    // core reset from idle, straight into traffic again
+    repeat (64) @(negedge clk);
+    reset_into_case("after_reset", "a core reset from idle");
   endtask
 
   // Idle: set-up only, then a long quiet window
