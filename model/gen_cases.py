@@ -461,10 +461,16 @@ def after_reset():
     return encoder, setup(table_a, table_b)
 
 
+WAKEUP_GAPS = 40
+
+
 def wakeup_select(block):
-    """Table of each wakeup block. The pattern shifts by one every 40 blocks, so each gap length
-    of the bench (1 + block mod 40) meets both tables."""
-    return (block + block // 40) % 2
+    """Table of each wakeup block. In the first three rounds of 40 the pattern shifts by one
+    every round, so that each gap length of the bench (1 + block mod 40) meets both position
+    formats. The last round is all on table B, then generic only."""
+    if block >= 3 * WAKEUP_GAPS:
+        return 1
+    return (block + block // WAKEUP_GAPS) % 2
 
 
 def wakeup():
@@ -477,15 +483,16 @@ def wakeup():
     table_a.desc[1] = 0b010
     positions_only = Table.make(True)
     generics_only = Table.make(False, {0: S32, 2: S8, 11: S16})
-    selects = [wakeup_select(block) for block in range(120)]
-    last_first = max(block for block in range(60) if selects[block] == 1)
-    first_second = min(block for block in range(60, 120) if selects[block] == 1)
+    blocks = 4 * WAKEUP_GAPS
+    rewritten = 3 * WAKEUP_GAPS
+    selects = [wakeup_select(block) for block in range(blocks)]
+    last_positions = max(block for block in range(rewritten) if selects[block] == 1)
     program = setup(table_a, positions_only)
-    program += rewrite(positions_only, generics_only, 1, last_first + 1, first_second)
+    program += rewrite(positions_only, generics_only, 1, last_positions + 1, rewritten)
 
     position_index = 0
     for block, select in enumerate(selects):
-        table = table_a if select == 0 else positions_only if block < 60 else generics_only
+        table = table_a if select == 0 else positions_only if block < rewritten else generics_only
         positions = refs = None
         if table.pos:
             first = position_index
