@@ -462,12 +462,14 @@ def after_reset():
 
 
 WAKEUP_GAPS = 40
+WAKEUP_BURST = 12
 
 
 def wakeup_select(block):
     """Table of each wakeup block. In the first three rounds of 40 the pattern shifts by one
     every round, so that each gap length of the bench (1 + block mod 40) meets both position
-    formats. The last round is all on table B, then generic only."""
+    formats. The last round is all on table B, then generic only. A burst of short blocks on
+    table B follows, with one generic component each."""
     if block >= 3 * WAKEUP_GAPS:
         return 1
     return (block + block // WAKEUP_GAPS) % 2
@@ -483,16 +485,23 @@ def wakeup():
     table_a.desc[1] = 0b010
     positions_only = Table.make(True)
     generics_only = Table.make(False, {0: S32, 2: S8, 11: S16})
-    blocks = 4 * WAKEUP_GAPS
+    single = Table.make(False, {2: S16})
+    paced = 4 * WAKEUP_GAPS
     rewritten = 3 * WAKEUP_GAPS
-    selects = [wakeup_select(block) for block in range(blocks)]
+    selects = [wakeup_select(block) for block in range(paced)] + [1] * WAKEUP_BURST
     last_positions = max(block for block in range(rewritten) if selects[block] == 1)
     program = setup(table_a, positions_only)
     program += rewrite(positions_only, generics_only, 1, last_positions + 1, rewritten)
+    program += rewrite(generics_only, single, 1, paced, paced)
 
     position_index = 0
     for block, select in enumerate(selects):
-        table = table_a if select == 0 else positions_only if block < rewritten else generics_only
+        if select == 0:
+            table = table_a
+        elif block >= paced:
+            table = single
+        else:
+            table = positions_only if block < rewritten else generics_only
         positions = refs = None
         if table.pos:
             first = position_index

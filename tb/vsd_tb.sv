@@ -22,6 +22,8 @@ module vsd_tb;
   localparam int RUN_LIMIT = 600000;
   localparam int IDLE_CYCLES = 3000;
   localparam int GAP_LENGTHS = 40;
+  localparam int PACED_BLOCKS = 4 * GAP_LENGTHS;
+  localparam int BURST_HOLD = 100;
   localparam int STUCK_LIMIT = 4000;
 
   localparam logic [5:0] STATUS_ADDR = 6'h30;
@@ -1117,7 +1119,7 @@ module vsd_tb;
     logic [2:0] value;
 
     refs_before = 0;
-    for (int block = 0; block < block_count && case_epoch == reset_epoch; block++) begin
+    for (int block = 0; block < PACED_BLOCKS && case_epoch == reset_epoch; block++) begin
       gap = 1 + block % GAP_LENGTHS;
       phase = block / GAP_LENGTHS % 3;
       variant = block % 3;
@@ -1180,6 +1182,20 @@ module vsd_tb;
     ref_open = 0;
     start_case(0, 0);
     pace_blocks();
+
+    // The short blocks at the end go in back to back while the sink is
+    // stopped, until the block records queue up behind the full buffers.
+    while (out_blocks < PACED_BLOCKS && case_epoch == reset_epoch) begin
+      @(negedge clk);
+    end
+    hold_out = 1'b1;
+    in_open = block_count;
+    ref_open = ref_count;
+    while (in_index < in_count && case_epoch == reset_epoch) begin
+      @(negedge clk);
+    end
+    repeat (BURST_HOLD) @(negedge clk);
+    hold_out = 1'b0;
     finish_case();
     pace_on = 1'b0;
     pause_beat = -1;
