@@ -1132,6 +1132,10 @@ module vsd_tb;
       select = in_mem[blk_mem[block]][0];
       refs_next = refs_before + (shadow[6'h20 + 6'(select)][0] ? 32 : 0);
 
+      // In phase 1, variant 0 reads STATUS with the references already waiting.
+      if (phase == 1 && variant == 0) begin
+        ref_open = refs_next;
+      end
       if (variant == 0) begin
         expected = {16'h0, 8'(header_base + block), 6'd0, block > 0 ? in_mem[blk_mem[block - 1]][0] : 1'b0, 1'b1};
         reg_expect(STATUS_ADDR, expected, $sformatf("STATUS while idle before block %0d", block));
@@ -1142,7 +1146,7 @@ module vsd_tb;
         hold_out = 1'b1;
       end
 
-      lead = phase == 1 ? gap / 2 : 0;
+      lead = phase == 1 && variant != 0 ? gap / 2 : 0;
       repeat (gap - 1 - lead) @(negedge clk);
       if (lead > 0) begin
         ref_open = refs_next;
