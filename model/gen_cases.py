@@ -434,7 +434,68 @@ def padding():
             position_index += VERTICES
         generics = [walk(rng, size, 1 << rng.randint(1, size - 4)) for size in table.generic_sizes()]
         encoder.block(select, table, positions, refs, generics, pad_words=(block // 2) % 4)
-    return encoder, setup(table_a, table_b)
+
+    # Runs of components of width 0 to 2, so that plane groups close and open components at
+    # every lane. On table A at widths 2, 1, ... the first beat holds the header, x planes 0
+    # and 1 and y plane 0.
+    narrow_a = [(2, 1, 2, 1, 2), (2, 2, 1, 1, 0), (1, 1, 1, 1, 1), (2, 0, 1, 2, 1), (1, 2, 0, 0, 2),
+                (0, 1, 2, 2, 1)]
+    narrow_b = [(1, 2, 0, 1, 2, 2, 1, 0, 0, 1, 2), (2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2),
+                (0, 0, 1, 0, 2, 0, 0, 1, 1, 0, 2), (1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1)]
+    for index, widths in enumerate(narrow_a):
+        narrow_block(encoder, rng, 0, table_a, widths)
+        if index < len(narrow_b):
+            narrow_block(encoder, rng, 1, table_b, narrow_b[index])
+
+    # One-beat blocks of positions alone at widths 3, 0 and 0, whose zero-width y and z open
+    # after the beat's last word, each followed directly by the next block.
+    positions_only = Table.make(True)
+    last_b = max(index for index, block in enumerate(encoder.blocks) if block.select == 1)
+    program = setup(table_a, table_b) + rewrite(table_b, positions_only, 1, last_b + 1, len(encoder.blocks))
+    for block in range(8):
+        select = 1 if block % 3 != 2 else 0
+        table = positions_only if select == 1 else table_a
+        widths = (3, 0, 0) if select == 1 else narrow_a[block % len(narrow_a)]
+        narrow_block(encoder, rng, select, table, widths)
+    return encoder, program
+
+
+def narrow_block(encoder, rng, select, table, widths):
+    """A block whose components take exactly the given widths. Positions predict each vertex
+    from the one before it, so that small residuals give the narrow planes."""
+    positions = refs = None
+    offset = 0
+    if table.pos:
+        previous = encoder.history[-1] if encoder.history else (0, 0, 0)
+        positions = []
+        for _ in range(VERTICES):
+            vertex = []
+            for axis in range(3):
+                vertex.append((previous[axis] + small_residual(rng, widths[axis])) & 0xFFFF)
+            positions.append(tuple(vertex))
+            previous = positions[-1]
+        refs = [refs_word(1, 0, 0, 1) if encoder.history or vertex else refs_word(0)
+                for vertex in range(VERTICES)]
+        offset = 3
+    generics = []
+    for size, width in zip(table.generic_sizes(), widths[offset:]):
+        mask = (1 << size) - 1
+        value = 0
+        values = []
+        for _ in range(VERTICES):
+            value = (value + small_residual(rng, width)) & mask
+            values.append(value)
+        generics.append(values)
+    encoder.block(select, table, positions, refs, generics, widths=dict(enumerate(widths)))
+
+
+def small_residual(rng, width):
+    """A residual whose zigzag code fits width bits, reaching the top code now and then."""
+    if width == 0:
+        return 0
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    return rng.choice([low, high, rng.randint(low, high)])
 
 
 def after_reset():
@@ -468,8 +529,7 @@ WAKEUP_BURST = 12
 def wakeup_select(block):
     """Table of each wakeup block. In the first three rounds of 40 the pattern shifts by one
     every round, so that each gap length of the bench (1 + block mod 40) meets both position
-    formats. The last round is all on table B, then generic only. A burst of short blocks on
-    table B follows, with one generic component each."""
+    formats. The fourth round is all on table B, then generic only."""
     if block >= 3 * WAKEUP_GAPS:
         return 1
     return (block + block // WAKEUP_GAPS) % 2
@@ -488,7 +548,12 @@ def wakeup():
     single = Table.make(False, {2: S16})
     paced = 4 * WAKEUP_GAPS
     rewritten = 3 * WAKEUP_GAPS
-    selects = [wakeup_select(block) for block in range(paced)] + [1] * WAKEUP_BURST
+
+    # After the four paced rounds come a burst and a fifth paced round of blocks with one
+    # component at width 12, then three blocks after long idle periods: generic alone, and
+    # two on table A.
+    selects = [wakeup_select(block) for block in range(paced)]
+    selects += [1] * (WAKEUP_BURST + WAKEUP_GAPS) + [1, 0, 0]
     last_positions = max(block for block in range(rewritten) if selects[block] == 1)
     program = setup(table_a, positions_only)
     program += rewrite(positions_only, generics_only, 1, last_positions + 1, rewritten)
@@ -496,10 +561,12 @@ def wakeup():
 
     position_index = 0
     for block, select in enumerate(selects):
+        widths = None
         if select == 0:
             table = table_a
         elif block >= paced:
             table = single
+            widths = {0: 12}
         else:
             table = positions_only if block < rewritten else generics_only
         positions = refs = None
@@ -508,8 +575,11 @@ def wakeup():
             positions = [terrain.vertex(index)["position"] for index in range(first, first + VERTICES)]
             refs = [varied_refs(rng, terrain, index) for index in range(first, first + VERTICES)]
             position_index += VERTICES
-        generics = [walk(rng, size, 1 << rng.randint(2, size - 3)) for size in table.generic_sizes()]
-        encoder.block(select, table, positions, refs, generics)
+        if widths:
+            generics = [walk(rng, 16, 900, start=rng.randrange(900))]
+        else:
+            generics = [walk(rng, size, 1 << rng.randint(2, size - 3)) for size in table.generic_sizes()]
+        encoder.block(select, table, positions, refs, generics, widths=widths)
     return encoder, program
 
 

@@ -23,7 +23,9 @@ module vsd_tb;
   localparam int IDLE_CYCLES = 3000;
   localparam int GAP_LENGTHS = 40;
   localparam int PACED_BLOCKS = 4 * GAP_LENGTHS;
+  localparam int BURST_BLOCKS = 12;
   localparam int BURST_HOLD = 100;
+  localparam int LONE_LEAD = 500;
   localparam int STUCK_LIMIT = 4000;
 
   localparam logic [5:0] STATUS_ADDR = 6'h30;
@@ -169,6 +171,7 @@ module vsd_tb;
   int pause_beat = -1;
   int pause_until = 0;
   logic hold_out = 1'b0;
+  int paced_refs = 0;
 
   logic [31:0] in_random = 32'h0000_0001;
   logic [31:0] ref_random = 32'h0000_0002;
@@ -1106,20 +1109,18 @@ module vsd_tb;
     reg_expect(IGNORED_ADDR, 32'(value), $sformatf("register written as block %0d woke the decoder", block));
   endtask
 
-  task automatic pace_blocks();
+  task automatic pace_blocks(input int first, input int count);
     int gap;
     int phase;
     int variant;
     int lead;
-    int refs_before;
     int refs_next;
     int rises;
     logic select;
     logic [31:0] expected;
     logic [2:0] value;
 
-    refs_before = 0;
-    for (int block = 0; block < PACED_BLOCKS && case_epoch == reset_epoch; block++) begin
+    for (int block = first; block < first + count && case_epoch == reset_epoch; block++) begin
       gap = 1 + block % GAP_LENGTHS;
       phase = block / GAP_LENGTHS % 3;
       variant = block % 3;
@@ -1130,7 +1131,7 @@ module vsd_tb;
         @(negedge clk);
       end
       select = in_mem[blk_mem[block]][0];
-      refs_next = refs_before + (shadow[6'h20 + 6'(select)][0] ? 32 : 0);
+      refs_next = paced_refs + (shadow[6'h20 + 6'(select)][0] ? 32 : 0);
 
       // In phase 1, variant 0 reads STATUS with the references already waiting.
       if (phase == 1 && variant == 0) begin
@@ -1175,31 +1176,62 @@ module vsd_tb;
         repeat (block / 3 % 6) @(negedge clk);
         hold_out = 1'b0;
       end
-      refs_before = refs_next;
+      paced_refs = refs_next;
     end
   endtask
 
+  task automatic wait_blocks_out(input int count);
+    while (out_blocks < count && case_epoch == reset_epoch) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // The compressed stream alone, then a lone reference beat long ahead of
+  // its block, then both streams in one cycle, each after a long idle.
+  task automatic long_idle_blocks(input int first);
+    wait_blocks_out(first);
+    repeat (IDLE_CYCLES) @(negedge clk);
+    in_open = first + 1;
+
+    wait_blocks_out(first + 1);
+    repeat (IDLE_CYCLES) @(negedge clk);
+    ref_open = paced_refs + 1;
+    repeat (LONE_LEAD) @(negedge clk);
+    in_open = first + 2;
+    paced_refs = paced_refs + 32;
+    ref_open = paced_refs;
+
+    wait_blocks_out(first + 2);
+    repeat (IDLE_CYCLES) @(negedge clk);
+    in_open = first + 3;
+    paced_refs = paced_refs + 32;
+    ref_open = paced_refs;
+  endtask
+
   task automatic run_wakeup();
+    int burst_end;
     load_case("wakeup");
     pace_on = 1'b1;
     in_open = 0;
     ref_open = 0;
+    paced_refs = 0;
     start_case(0, 0);
-    pace_blocks();
+    pace_blocks(0, PACED_BLOCKS);
 
-    // The short blocks at the end go in back to back while the sink is
-    // stopped, until the block records queue up behind the full buffers.
-    while (out_blocks < PACED_BLOCKS && case_epoch == reset_epoch) begin
-      @(negedge clk);
-    end
+    // The burst goes in back to back while the sink is stopped, until the
+    // block records queue up behind the full buffers.
+    burst_end = PACED_BLOCKS + BURST_BLOCKS;
+    wait_blocks_out(PACED_BLOCKS);
     hold_out = 1'b1;
-    in_open = block_count;
-    ref_open = ref_count;
-    while (in_index < in_count && case_epoch == reset_epoch) begin
+    in_open = burst_end;
+    while (in_index < int'(blk_mem[burst_end]) && case_epoch == reset_epoch) begin
       @(negedge clk);
     end
     repeat (BURST_HOLD) @(negedge clk);
     hold_out = 1'b0;
+
+    pace_blocks(burst_end, GAP_LENGTHS);
+    long_idle_blocks(burst_end + GAP_LENGTHS);
     finish_case();
     pace_on = 1'b0;
     pause_beat = -1;
