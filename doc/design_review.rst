@@ -240,8 +240,9 @@ sign-off timing at FF.
      - high
      - ``idle_open`` is set from the inputs of the other enable flops, not
        their outputs, which takes in the accepts on ``in_`` and ``ref_``.
-     - ``test=wake`` (new run), with a beat after 3,000 idle cycles on each
-       stream alone and on both in one cycle
+     - ``test=wakeup``, with blocks after idle gaps of 1 to 40 cycles and
+       reference beats ahead of their blocks (passes on the merged RTL; a
+       copy whose idle gate opens a cycle late fails it at block 0)
    * - The generic bank gate shuts after a component's first row. A block
        with one generic component of width 12 arrives after idle. The
        component closes in cycle ``T``, and its first row loads into the
@@ -252,9 +253,10 @@ sign-off timing at FF.
        register keeps it, and take it again in ``T+3``. Full load and
        ``test=wide`` keep ``gr_valid`` high between components and miss it.
      - high
-     - ``generic_on`` is also set while an entry is done, so that an entry
-       keeps the gate open from its opening until its last row has left.
-     - ``test=wake`` (new run), with a block of one generic component
+     - ``generic_on`` follows ``entry_busy``, which covers an entry from
+       its first plane group until its last row has left, and ``gr_valid``.
+     - ``test=wakeup``, with blocks of one generic component (passes; a copy
+       whose gate shuts after the first row fails it at out beat 1921)
    * - A plane group can open two components. Take the interface's example
        block with x at width 2. Beat 0 holds the header, x planes 0 and 1 and
        y plane 0. The first group starts with no component in progress, so x
@@ -267,7 +269,8 @@ sign-off timing at FF.
      - A group ends at the end of its beat or at the end of the component
        that it opens, whichever comes first. Only a group that starts inside
        a component may close it and open one more.
-     - ``test=narrow`` (new run), with runs of components of width 1 and 2
+     - ``test=padding``, with the block of header, x0, x1 and y0 (passes; a
+       copy that opens two components in one group fails it at out beat 480)
    * - Zero-width components after a beat's last word have no beat. A table
        with POS set and no generic slots, at widths 3, 0 and 0, gives a
        one-beat block of the header and x planes 0 to 2. x ends on the last
@@ -279,7 +282,8 @@ sign-off timing at FF.
      - Zero-width components after a block's last plane word get zero-word
        groups on that beat before the next header is taken, and the opening
        fields load on every group that opens a component.
-     - ``test=padding``, with this block added
+     - ``test=padding``, with this block followed directly by the next
+       (passes; a copy without the zero-word groups hangs there)
    * - The position-only ratio does not close. From the budget's own rows
        the estimate is 6.70 / 17.0 = 39.4% of full load, over the
        specification's 35% and not only over the 33% that keeps two points
@@ -293,8 +297,8 @@ sign-off timing at FF.
      - None in this change. To reach 33% the position-only stream needs
        about 1.1 mW more saving, or 1.5 mW if leakage stays as in s04, and
        the ratio stays pending until the routed design is measured.
-     - power-ratio run on the routed design (``test=idle``,
-       ``test=positions``, ``test=full_load``)
+     - power-ratio runs (``test=idle``, ``test=positions``,
+       ``test=full_load``): 48.6% after the clock tree in r11, open
    * - The reset text promises one gate edge too many. It says that every
        gate is open in each cycle in which ``rst`` is 1 and in the cycle
        after. Each enable flop takes ``~rst_sync_n``, as ``rst`` does, so the
@@ -303,13 +307,15 @@ sign-off timing at FF.
        assertion written from the text fails on every reset.
      - low
      - The text names the cycles in which ``rst`` is 1 only.
-     - ``test=resets``
+     - text fixed in the plan and in ``vsd.sv``; ``test=resets`` passes
    * - The output skid can put ``out_ready`` back on a gate enable. The skid
        loads when read data arrives while the head beat is not taken, which
        depends on ``out_ready``. Only the output register and the drain row
        counter carry ``vsd_keep_mux``, so synthesis can infer a leaf gate on
        the skid with ``out_ready`` on its enable.
      - low
-     - The skid carries ``vsd_keep_mux`` as well, or loads on every beat of
-       read data.
-     - clock report (``make clock-report``)
+     - The skid entries load on every beat of read data, and only its
+       one- and two-bit pointers depend on ``out_ready``, too few flops for
+       a gate.
+     - clock report (``make clock-report``): no clock gate on a port path
+       after the tree in r11
