@@ -243,6 +243,9 @@ puts "Clock tree: [dict size $port_clock_pins] port registers, $skew_buffers ske
 # with buffers alone the repair reached its buffer limit.
 repair_timing_helper -setup
 source $::env(VSD_VT_RECOVER)
+# RVT drivers on the slack-rich scan enable and reset trees missed the slew limit by up to 45 ps
+# in r11, so slew, load and fanout are repaired again.
+repair_design_helper
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
 
