@@ -1,5 +1,5 @@
 r11: the gated RTL to the clock tree, first power attempt
-========================================================
+=========================================================
 
 r11 took the RTL with the architectural clock gates (the merge of the
 gating, bank, loop and review branches, commit dcb294c) from synthesis to
