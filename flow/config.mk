@@ -83,10 +83,11 @@ export POST_CTS_TCL = $(VSD_ROOT)/flow/cts_post.tcl
 export VSD_FUNC_SDC = $(VSD_ROOT)/constraints/vsd_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export VSD_VT_RECOVER = $(VSD_ROOT)/flow/vt_recover.tcl
-# The builder balances the gated branches by their insertion delay. Balancing the number of
-# levels as well (-balance_levels) added 128 delay buffers and clocked the root-clock port
-# registers 56 ps after the register mean, whose inputs then took hold buffers (runs/r11).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The builder balances the gated branches by their insertion delay, with delay buffers on the
+# shallow branches (runs/r11).
+# Leaf clusters and balancing delays take smaller buffers. With BUFx12 alone, 2,662 tree
+# buffers and 128 delay buffers cost 2.9 of the 8.7 mW of the position-only run (runs/r11).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 # The macros' 50 ps input hold is in their view, so the margin covers only the step from

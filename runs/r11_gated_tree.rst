@@ -5,8 +5,9 @@ r11 took the RTL with the architectural clock gates (the merge of the
 gating, bank, loop and review branches, commit dcb294c) from synthesis to
 the clock tree in the worktree of branch ``power``, at 8 threads. The flow
 differs from r10 in four ways: RVT is loaded and cells with setup slack move
-to it after the tree (flow/vt_recover.tcl), the tree builder balances levels
-(``-balance_levels``), the ``u_gate_*`` gates are not split, and registers
+to it after the tree (flow/vt_recover.tcl), the tree builder was asked to
+balance levels (``-balance_levels``, which this OpenROAD reports as obsolete,
+CTS-0132, and ignores), the ``u_gate_*`` gates are not split, and registers
 marked ``vsd_keep_mux`` keep a data mux in place of a clock gate. It is the
 first of the three attempts on the position-only ratio, and it was judged
 after the tree with wires estimated from placement, before any routing.
@@ -79,11 +80,12 @@ Idle closes: only leakage, the root branches (0.59 mW) and the flops that
 watch the ports are left. Position-only does not, for three reasons that the
 split shows.
 
-- The level balancing added 128 delay buffers (BUFx12) that cost 0.74 mW in
-  the position-only run, and it clocked the root-clock registers, the port
-  registers among them, 56 ps after the register mean (630.5 against
-  574.3 ps), so their inputs took hold buffers that toggle with the port
-  data, 0.31 mW at idle.
+- The builder balances the root branch against the deeper gated branches
+  by insertion delay. It put 128 delay buffers (BUFx12) on the root branch,
+  0.74 mW in the position-only run, and clocked the root-clock registers,
+  the port registers among them, 56 ps after the register mean (630.5
+  against 574.3 ps), so that their inputs took hold buffers that toggle with
+  the port data, 0.31 mW at idle.
 - Every tree buffer is a BUFx12 (2,662 of them, 2.15 mW in that run).
 - The per-vertex path outside the tree (predictor, position bank, input
   buffer, block buffers, port buffers) still costs about 5 mW.
@@ -94,6 +96,8 @@ one register-port path without looking at its setup slack, and scan-enable
 pins are up to 45 ps over the slew limit after their drivers moved to RVT.
 Hold buffers number 6,560 (all BUFx2 RVT) and 266 delay cells.
 
-Fixes for r12: no level balancing, mending only where setup slack keeps
-120 ps, and repair of slew, load and fanout after the leakage recovery.
-Not changed yet: the single buffer size of the tree.
+Fixes for r12: mending only where setup slack keeps 120 ps, and repair of
+slew, load and fanout after the leakage recovery. The obsolete flag was
+dropped too, which leaves the tree as it was. r13 gives the builder smaller
+buffers (BUFx4 and BUFx8 beside BUFx12) for the leaf clusters and the
+balancing delays.
