@@ -257,9 +257,14 @@ repair_timing_helper -hold
 # bound put six cells on a register-port path and cost it 500 ps of setup.
 set mended 0
 for {set round 0} {$round < 6} {incr round} {
-  set short {}
+  # Endpoints are taken from the path ends before any slack query, which updates timing and
+  # leaves the path ends stale.
+  set ends {}
   foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
+    lappend ends [get_property $path_end endpoint]
+  }
+  set short {}
+  foreach pin $ends {
     set setup [get_property $pin slack_max]
     if { $setup ne "INF" && $setup < 120 } {
       continue
