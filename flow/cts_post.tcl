@@ -163,6 +163,39 @@ set ::clock_tree_built 1
 source $::env(VSD_FUNC_SDC)
 estimate_parasitics -placement
 
+# Configuration clock latency
+# In the shift mode both clocks run from one tester edge, and the flow times the paths between
+# them for hold. The configuration tree, about 35 registers, comes out some 430 ps shorter than
+# the gated core tree, and register-port crossings were left 272 ps short of hold with no room
+# for delay cells under their 909 ps bound (runs/r13). Delay cells at the cfg_clk port bring the
+# mean configuration arrival to within 40 ps below the core clock's. The register port's budgets
+# count from the cfg_clk mean, so they move with it.
+proc clock_mean {clock} {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set config_port [$block findBTerm cfg_clk]
+set port_box [[lindex [$config_port getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set port_location [list [expr {double([$core_box xMin]) / $dbu + 0.5}] [expr {double([$port_box yMin]) / $dbu}]]
+set config_delays 0
+while { $config_delays < 8 && [clock_mean cfg_clk] < [clock_mean clk] - 40 } {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net cfg_clk -location $port_location \
+    -buffer_name cfgdelay_$config_delays -net_name cfgdelay_$config_delays
+  set delay_net [$block findNet cfgdelay_$config_delays]
+  if { $delay_net ne "NULL" } {
+    $delay_net setSigType CLOCK
+  }
+  incr config_delays
+  estimate_parasitics -placement
+}
+puts [format "Clock tree: %d delay cells on cfg_clk, mean arrival %.1f ps against %.1f ps on clk" \
+  $config_delays [clock_mean cfg_clk] [clock_mean clk]]
+source $::env(VSD_FUNC_SDC)
+estimate_parasitics -placement
+
 # Port registers clocked early
 # Port budgets count from the mean register arrival, and sign-off holds every register on a
 # port path within 5% of the period of it. The tree clocked the reset register 68 ps early at
