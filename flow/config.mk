@@ -20,7 +20,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Libraries and corners
-export ASAP7_USE_VT = LVT SLVT
+# RVT is loaded for leakage recovery after the tree only (flow/vt_recover.tcl), so synthesis
+# keeps to LVT and SLVT.
+export ASAP7_USE_VT = LVT SLVT RVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -37,7 +39,7 @@ export ABC_AREA = 0
 export VSD_ICG_MAP = $(VSD_ROOT)/flow/vsd_icg_map.v
 export VSD_ICG_CELL = ICGx1_ASAP7_75t_L
 export VSD_ICG_MIN_FLOPS = 4
-export VSD_SYNTH_DONT_USE = *_ASAP7_75t_SL
+export VSD_SYNTH_DONT_USE = *_ASAP7_75t_SL *_ASAP7_75t_R
 
 # Floorplan
 export VSD_CORE_UTILIZATION = 54
@@ -80,7 +82,12 @@ export PRE_CTS_TCL = $(VSD_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(VSD_ROOT)/flow/cts_post.tcl
 export VSD_FUNC_SDC = $(VSD_ROOT)/constraints/vsd_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export VSD_VT_RECOVER = $(VSD_ROOT)/flow/vt_recover.tcl
+# The builder balances the gated branches by their insertion delay, with delay buffers on the
+# shallow branches (runs/r11).
+# Leaf clusters and balancing delays take smaller buffers. With BUFx12 alone, 2,662 tree
+# buffers and 128 delay buffers cost 2.9 of the 8.7 mW of the position-only run (runs/r11).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 # The macros' 50 ps input hold is in their view, so the margin covers only the step from

@@ -51,15 +51,14 @@ foreach entry $::macro_clock_pins {
     dict set hung $root_name [tree_leaves [$block findNet $root_name]]
   }
   set leaves [dict get $hung $root_name]
-  if { ![llength $leaves] } {
-    error "cts: no register leaf below $root_name for $inst_name/$pin_name"
-  }
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
   set pin_box [$iterm getBBox]
   set key "$inst_name $root_name"
   if { ![dict exists $macro_buffers $key] } {
+    # A gate that clocks nothing but macros has no leaf, and its own output feeds the buffer.
     set best ""
     set best_distance 0
+    set feed [$block findNet $root_name]
     foreach leaf $leaves {
       lassign $leaf net buffer
       set box [$buffer getBBox]
@@ -69,9 +68,14 @@ foreach entry $::macro_clock_pins {
         set best_distance $distance
       }
     }
-    set feed [[$best findITerm A] getNet]
-    set name "clkmacro_[dict size $macro_buffers]_$root_name"
-    set master [$best getMaster]
+    if { $best ne "" } {
+      set feed [[$best findITerm A] getNet]
+    }
+    set name "clkmacro_[dict size $macro_buffers]_[regsub -all {[^A-Za-z0-9_]} $root_name _]"
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    if { $best ne "" } {
+      set master [$best getMaster]
+    }
     set buffer [odb::dbInst_create $block $master $name]
     [$buffer findITerm A] connect $feed
     set net [odb::dbNet_create $block "${name}_net"]
@@ -159,6 +163,39 @@ set ::clock_tree_built 1
 source $::env(VSD_FUNC_SDC)
 estimate_parasitics -placement
 
+# Configuration clock latency
+# In the shift mode both clocks run from one tester edge, and the flow times the paths between
+# them for hold. The configuration tree, about 35 registers, comes out some 430 ps shorter than
+# the gated core tree, and register-port crossings were left 272 ps short of hold with no room
+# for delay cells under their 909 ps bound (runs/r13). Delay cells at the cfg_clk port bring the
+# mean configuration arrival to within 40 ps below the core clock's. The register port's budgets
+# count from the cfg_clk mean, so they move with it.
+proc clock_mean {clock} {
+  set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set config_port [$block findBTerm cfg_clk]
+set port_box [[lindex [$config_port getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set port_location [list [expr {double([$core_box xMin]) / $dbu + 0.5}] [expr {double([$port_box yMin]) / $dbu}]]
+set config_delays 0
+while { $config_delays < 8 && [clock_mean cfg_clk] < [clock_mean clk] - 40 } {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net cfg_clk -location $port_location \
+    -buffer_name cfgdelay_$config_delays -net_name cfgdelay_$config_delays
+  set delay_net [$block findNet cfgdelay_$config_delays]
+  if { $delay_net ne "NULL" } {
+    $delay_net setSigType CLOCK
+  }
+  incr config_delays
+  estimate_parasitics -placement
+}
+puts [format "Clock tree: %d delay cells on cfg_clk, mean arrival %.1f ps against %.1f ps on clk" \
+  $config_delays [clock_mean cfg_clk] [clock_mean clk]]
+source $::env(VSD_FUNC_SDC)
+estimate_parasitics -placement
+
 # Port registers clocked early
 # Port budgets count from the mean register arrival, and sign-off holds every register on a
 # port path within 5% of the period of it. The tree clocked the reset register 68 ps early at
@@ -238,8 +275,52 @@ puts "Clock tree: [dict size $port_clock_pins] port registers, $skew_buffers ske
 # other repair. Every macro input needs about 50 ps of hold, several plain buffers' worth, and
 # with buffers alone the repair reached its buffer limit.
 repair_timing_helper -setup
+source $::env(VSD_VT_RECOVER)
+# RVT drivers on the slack-rich scan enable and reset trees missed the slew limit by up to 45 ps
+# in r11, so slew, load and fanout are repaired again.
+repair_design_helper
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -hold
+
+# Hold mending
+# Repair can leave a few endpoints short (RSZ-0064). In r10 the first stage of the request
+# synchronizer, a crossing that the shift mode times, stayed at -84 ps. Each endpoint that still
+# misses hold gets a delay cell at its pin, one a round, until it meets hold, but only while its
+# setup slack keeps 120 ps, about one delay cell at SS and a margin. In r11 mending without that
+# bound put six cells on a register-port path and cost it 500 ps of setup.
+set mended 0
+for {set round 0} {$round < 6} {incr round} {
+  # Endpoints are taken from the path ends before any slack query, which updates timing and
+  # leaves the path ends stale.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [get_property $path_end endpoint]
+  }
+  set short {}
+  foreach pin $ends {
+    set setup [get_property $pin slack_max]
+    if { $setup ne "INF" && $setup < 120 } {
+      continue
+    }
+    lappend short $pin
+  }
+  if { ![llength $short] } {
+    break
+  }
+  foreach pin $short {
+    set inst [sta::sta_to_db_inst [get_cells -quiet -of_objects $pin]]
+    if { $inst eq "NULL" || $inst eq "" } {
+      continue
+    }
+    set box [$inst getBBox]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name holdmend_$mended -net_name holdmend_$mended
+    incr mended
+  }
+  estimate_parasitics -placement
+}
+puts "Hold mending: $mended delay cells, worst hold [sta::worst_slack -min] ps"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
