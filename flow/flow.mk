@@ -16,6 +16,11 @@ ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(
   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_ARGS)
 
+# The ECO on the routed block leaves its database as the routed one of a variant of its own,
+# where the stock final stage runs.
+ECO_VARIANT ?= eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(ECO_VARIANT)
+
 # Stage inputs
 # Each stage hashes the flow configuration up to the section of the next stage, so that a
 # clock-tree or routing setting reruns only the stages from there on.
@@ -30,6 +35,7 @@ PLACE_INPUTS = $(FLOW_ROOT)/flow/supply_connect.tcl
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
 GRT_INPUTS =
 ROUTE_INPUTS =
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl)
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Stage hashes
@@ -45,19 +51,23 @@ PLACE_HASH := $(call flow_hash,place $(GPL_HASH),$(PLACE_INPUTS))
 CTS_HASH := $(call flow_hash,cts $(PLACE_HASH) $(call config_before,Global route),$(CTS_INPUTS))
 GRT_HASH := $(call flow_hash,grt $(CTS_HASH) $(call config_before,Final report),$(GRT_INPUTS))
 ROUTE_HASH := $(call flow_hash,route $(GRT_HASH),$(ROUTE_INPUTS))
-FINAL_HASH := $(call flow_hash,final $(ROUTE_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
+ECO_HASH := $(call flow_hash,eco $(ROUTE_HASH),$(ECO_INPUTS))
+FINAL_HASH := $(call flow_hash,final $(ECO_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
 
-# $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets
+# $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets, $(5) variant
+# when not FLOW_VARIANT (a later FLOW_VARIANT among the targets then passes it to ORFS)
+stage_results = $(FLOW_WORK)/results/asap7/vsd/$(or $(5),$(FLOW_VARIANT))
+stage_stamps = $(FLOW_WORK)/stamps/$(or $(5),$(FLOW_VARIANT))
 define flow_stage
-	@mkdir -p $(FLOW_STAMPS)
-	@if [ -f $(FLOW_RESULTS)/$(3) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$(2)" ]; then \
-	  echo "flow: $(1) is up to date ($(FLOW_RESULTS)/$(3))"; \
+	@mkdir -p $(stage_stamps)
+	@if [ -f $(stage_results)/$(3) ] && [ "$$(cat $(stage_stamps)/$(1) 2>/dev/null)" = "$(2)" ]; then \
+	  echo "flow: $(1) is up to date ($(stage_results)/$(3))"; \
 	else \
-	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  rm -f $(stage_stamps)/$(1) && \
 	  echo "flow: running $(1)" && \
 	  $(ORFS) $(4) && \
-	  test -f $(FLOW_RESULTS)/$(3) && \
-	  echo "$(2)" > $(FLOW_STAMPS)/$(1); \
+	  test -f $(stage_results)/$(3) && \
+	  echo "$(2)" > $(stage_stamps)/$(1); \
 	fi
 endef
 
@@ -65,7 +75,7 @@ GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan gpl place cts grt route final clean-flow gpl-check floorplan-check
+.PHONY: synth floorplan gpl place cts grt route eco final clean-flow gpl-check floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_HASH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -88,8 +98,15 @@ grt: cts
 route: grt
 	$(call flow_stage,route,$(ROUTE_HASH),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: route
-	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+# Repair on the extracted wires, then the new cells placed and only the touched nets routed again
+eco: route
+	$(call flow_stage,eco,$(ECO_HASH),5_route.odb,FLOW_VARIANT=$(ECO_VARIANT) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  VSD_ECO_ODB=$(FLOW_RESULTS)/5_route.odb VSD_ECO_SPEF=$(FLOW_WORK)/objects/asap7/vsd/$(ECO_VARIANT)/5_4_eco_routed.spef,$(ECO_VARIANT))
+
+final: eco
+	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds,$(ECO_VARIANT))
 
 gpl-check: gpl
 	VSD_ODB=$(GPL_ODB) VSD_SDC=$(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_gpl.tcl
