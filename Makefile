@@ -34,9 +34,9 @@ include flow/flow.mk
 early:
 	signoff run $(CONFIG) -j $(CORES) --early $(GPL_ODB) --out build/signoff/early
 
-# hand-off views from the routed block
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+# hand-off views from the routed block after its ECO
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 VIEWS = build/views
 
 views: final
@@ -45,7 +45,7 @@ views: final
 	  VSD_ODB=$(FINAL_ODB) VSD_SPEF=$(FINAL_SPEF) VSD_CORNER=$$corner VSD_VIEWS=$(VIEWS) FLOW_ROOT=$(CURDIR) \
 	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/vsd.gds
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/vsd.gds
 	cp $(FINAL_SPEF) $(VIEWS)/vsd.spef
 	cp constraints/vsd_func.sdc constraints/vsd_shift.sdc $(VIEWS)/
 
