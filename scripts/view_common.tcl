@@ -1,0 +1,178 @@
+# Shared setup of the hand-off view scripts
+
+set script_dir [file dirname [file normalize [info script]]]
+set repo_root [file dirname $script_dir]
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc required_setting {name} {
+  set value [setting $name]
+  if {$value eq ""} {
+    fail "$name must be set"
+  }
+  return $value
+}
+
+set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms/asap7]
+set corners {SS TT FF}
+
+# Database
+proc open_database {path} {
+  if {![file readable $path]} {
+    fail "cannot read $path"
+  }
+  if {[catch {read_db $path} message]} {
+    fail "cannot read the database $path: $message"
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    fail "$path holds no block"
+  }
+  return $block
+}
+
+# Liberty of one corner
+# The block uses LVT and SLVT cells. The macros have a typical view only, which serves every corner.
+proc corner_libraries {corner} {
+  global platform
+  set files {}
+  foreach vt {LVT SLVT} {
+    set found {}
+    foreach file [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] {
+      if {![string match *FAKE* $file] && ![string match *_250407* $file]} {
+        lappend found $file
+      }
+    }
+    if {[llength $found] != 5} {
+      fail "expected five $vt $corner Liberty files under $platform/lib/NLDM, found [llength $found]"
+    }
+    lappend files {*}[lsort $found]
+  }
+  foreach macro {fakeregfile_128x64 fakeram7_64x256} {
+    lappend files $platform/lib/NLDM/$macro.lib
+  }
+  return $files
+}
+
+proc read_corner {corner {scene ""}} {
+  foreach file [corner_libraries $corner] {
+    if {$scene eq ""} {
+      set status [catch {read_liberty $file} message]
+    } else {
+      set status [catch {read_liberty -corner $scene $file} message]
+    }
+    if {$status} {
+      fail "cannot read $file: $message"
+    }
+  }
+}
+
+proc check_masters {block} {
+  set missing {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+      lappend missing [$master getName]
+    }
+  }
+  if {[llength $missing]} {
+    fail "no Liberty cell for [lsort -unique $missing]"
+  }
+}
+
+# Parasitics
+# Each corner takes the SPEF with -corner, since a read without it annotates the first corner only.
+# A SPEF of another design reads without an error, so the annotation is counted before and after.
+# Without a SPEF the wires are estimated from the placement, which serves trial runs only.
+proc unannotated_drivers {} {
+  sta::with_output_to_variable text {
+    report_parasitic_annotation
+  }
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count]} {
+    fail "no parasitic annotation summary"
+  }
+  return $count
+}
+
+proc read_parasitics {spef {scenes ""}} {
+  global platform
+  if {$spef eq ""} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    return "estimated from the placement"
+  }
+  if {![file readable $spef]} {
+    fail "cannot read $spef"
+  }
+  set before [unannotated_drivers]
+  if {$scenes eq ""} {
+    set status [catch {read_spef $spef} message]
+  } else {
+    foreach scene $scenes {
+      set status [catch {read_spef -corner $scene $spef} message]
+      if {$status} {
+        break
+      }
+    }
+  }
+  if {$status} {
+    fail "cannot read $spef: $message"
+  }
+  set after [unannotated_drivers]
+  if {$after >= $before} {
+    fail "$spef annotates no net of the database"
+  }
+  return "[file tail $spef], $after of $before drivers without parasitics"
+}
+
+# Lines of a written SDC, without those that match the pattern
+proc filter_sdc {from to pattern} {
+  set input [open $from r]
+  set output [open $to w]
+  while {[gets $input line] >= 0} {
+    if {![regexp $pattern $line]} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+}
+
+# Worst setup and hold slack of each corner, in ps
+proc worst_slacks {scenes} {
+  set lines {}
+  foreach scene $scenes {
+    foreach side {max min} {
+      set ends [find_timing_paths -path_delay $side -scenes $scene]
+      if {[llength $ends] == 0} {
+        fail "no constrained path at $scene ($side)"
+      }
+      lappend lines [format "%s %s %.3f" $scene $side [expr {[[lindex $ends 0] slack] * 1e12}]]
+    }
+  }
+  return $lines
+}
+
+proc write_lines {path header lines} {
+  set output [open $path w]
+  foreach line $header {
+    puts $output $line
+  }
+  foreach line $lines {
+    puts $output $line
+  }
+  close $output
+}
