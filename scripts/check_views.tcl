@@ -143,18 +143,18 @@ puts "obstructions: M1 to M7 whole, [llength [dict get $blocked M8]] pads on M8"
 set ports [lsort [lmap bterm [$block getBTerms] {
   expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
 }]]
-foreach corner $corners {
-  set lib_path [file join $views vsd_$corner.lib]
+foreach library [concat {*}[lmap corner $corners {list vsd_$corner vsd_${corner}_early}]] {
+  set lib_path [file join $views $library.lib]
   if {[catch {read_liberty $lib_path} message]} {
     problem "cannot read $lib_path: $message"
     continue
   }
-  set cell [get_lib_cells -quiet vsd_$corner/vsd]
+  set cell [get_lib_cells -quiet $library/vsd]
   if {[llength $cell] == 0} {
-    problem "$lib_path has no cell vsd in library vsd_$corner"
+    problem "$lib_path has no cell vsd in library $library"
     continue
   }
-  set names [lmap pin [get_lib_pins -quiet vsd_$corner/vsd/*] {get_name $pin}]
+  set names [lmap pin [get_lib_pins -quiet $library/vsd/*] {get_name $pin}]
   set pins [lsort [lmap name $names {
     expr {[lsearch -glob $names "$name\\\[*"] >= 0 ? [continue] : $name}
   }]]

@@ -15,107 +15,51 @@ if {![file readable $sdc_path]} {
   fail "cannot read $sdc_path"
 }
 
-# A few ports of each interface
-set ports {
-  in_valid in_data[0] in_data[127] in_ready
-  ref_valid ref_data[0] ref_data[25] ref_ready
-  out_ready out_valid out_last out_data[0] out_data[255]
-  reg_req reg_write reg_addr[5] reg_wdata[0] reg_ack reg_rdata[0] reg_rdata[15]
-}
-
 # Design
 set block [open_database $odb_path]
 read_corner $corner
 check_masters $block
 
-# Constraints
-# The model is written with every port delay at 0 from the ideal clock edge, so the budgets and
-# their reference pins are left out here and each port gets that delay from its own clock.
-set input [open $sdc_path r]
-set lines [split [read $input] \n]
-close $input
+# Ports and their clocks as the timing model relates them
+# The model relates a port to the clock of the registers that it reaches, which for a scan input
+# can be cfg_clk where the constraints give clk. Resets are bounded by set_max_delay rather than
+# checked against a clock, so they keep the model's own arcs.
+set model_path [file join $views timing_model_$corner.lib]
+if {[catch {exec python3 [file join $script_dir liberty_arcs.py] related --lib $model_path} text]} {
+  fail "no port clocks from $model_path: $text"
+}
 set port_clock [dict create]
-foreach line $lines {
-  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]$} $line -> clock port]} {
+foreach line [split $text \n] {
+  lassign $line port clock
+  if {$port ni {rst_n cfg_rst_n}} {
     dict set port_clock $port $clock
   }
 }
+set ports [lsort -dictionary [dict keys $port_clock]]
+
+# Constraints
+# The model is written with every port at 0 from the ideal clock edge, so the budgets and their
+# reference pins are left out here.
+set input [open $sdc_path r]
+set lines [split [read $input] \n]
+close $input
 set flat_sdc [file join $views flat_$corner.sdc]
 filter_sdc $sdc_path $flat_sdc {^set_(input|output)_delay }
 set ::clock_tree_built 1
 if {[catch {read_sdc $flat_sdc} message]} {
   fail "cannot read $flat_sdc: $message"
 }
-foreach port $ports {
-  if {![dict exists $port_clock $port]} {
-    fail "$sdc_path gives $port no clock"
-  }
-  set clock [dict get $port_clock $port]
-  set object [get_ports $port]
-  if {[get_property $object direction] eq "input"} {
-    set_input_delay 0 -clock $clock $object
-  } else {
-    set_output_delay 0 -clock $clock $object
-  }
-}
+zero_port_delays $ports $port_clock
 puts "parasitics: [read_parasitics $spef_path]"
 
-# Arcs as write_timing_model forms them: setup is data less capture latency plus the check,
-# hold is capture latency less data plus the check, and an output's is its arrival.
-proc arc {port direction side transition} {
-  if {$direction eq "input"} {
-    set ends [find_timing_paths -${transition}_from [get_ports $port] -path_delay $side]
-  } else {
-    set ends [find_timing_paths -${transition}_to [get_ports $port] -path_delay $side]
-  }
-  if {[llength $ends] == 0} {
-    return ""
-  }
-  set end [lindex $ends 0]
-  set data [$end data_arrival_time]
-  if {$direction eq "output"} {
-    return [expr {$data * 1e12}]
-  }
-  set latency [$end target_clk_delay]
-  set margin [$end margin]
-  if {$side eq "max"} {
-    return [expr {($data - $latency + $margin) * 1e12}]
-  }
-  return [expr {($latency - $data + $margin) * 1e12}]
-}
-
-proc measure {ports} {
-  set values {}
-  foreach port $ports {
-    set direction [get_property [get_ports $port] direction]
-    foreach side {max min} {
-      foreach transition {rise fall} {
-        dict set values "$port $side $transition" [arc $port $direction $side $transition]
-      }
-    }
-  }
-  return $values
-}
-
-# Nominal, as the model is written, and with the constraints' derates
+# Nominal, as write_timing_model times the block, and with the constraints' derates
 unset_timing_derate
-set nominal [measure $ports]
+set nominal [port_arcs $ports]
 foreach line $lines {
   if {[string match "set_timing_derate *" $line]} {
     eval $line
   }
 }
-set derated [measure $ports]
-
-set output [open $report_path w]
-puts $output "# port side transition nominal_ps derated_ps ($corner, [file tail $odb_path])"
-dict for {key value} $nominal {
-  set with_derates [dict get $derated $key]
-  if {$value eq ""} {
-    puts $output "$key - -"
-  } else {
-    puts $output [format "%s %.3f %.3f" $key $value $with_derates]
-  }
-}
-close $output
+set derated [port_arcs $ports]
+write_port_report $report_path "flat at $corner ([file tail $odb_path])" $nominal $derated
 puts "wrote $report_path"

@@ -176,3 +176,68 @@ proc write_lines {path header lines} {
   }
   close $output
 }
+
+# Port arcs as write_timing_model forms them: setup is data less capture latency plus the check,
+# hold is capture latency less data plus the check, and an output's is its arrival. Each port is
+# taken at 0 from the ideal edge of its clock.
+proc port_arc {port direction side transition} {
+  if {$direction eq "input"} {
+    set ends [find_timing_paths -${transition}_from [get_ports $port] -path_delay $side]
+  } else {
+    set ends [find_timing_paths -${transition}_to [get_ports $port] -path_delay $side]
+  }
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  set end [lindex $ends 0]
+  set data [$end data_arrival_time]
+  if {$direction eq "output"} {
+    return [expr {$data * 1e12}]
+  }
+  set latency [$end target_clk_delay]
+  set margin [$end margin]
+  if {$side eq "max"} {
+    return [expr {($data - $latency + $margin) * 1e12}]
+  }
+  return [expr {($latency - $data + $margin) * 1e12}]
+}
+
+proc port_arcs {ports} {
+  set values {}
+  foreach port $ports {
+    set direction [get_property [get_ports $port] direction]
+    foreach side {max min} {
+      foreach transition {rise fall} {
+        dict set values "$port $direction $side $transition" [port_arc $port $direction $side $transition]
+      }
+    }
+  }
+  return $values
+}
+
+proc zero_port_delays {ports port_clock} {
+  foreach port $ports {
+    if {![dict exists $port_clock $port]} {
+      fail "the constraints give $port no clock"
+    }
+    set object [get_ports $port]
+    if {[get_property $object direction] eq "input"} {
+      set_input_delay 0 -clock [dict get $port_clock $port] $object
+    } else {
+      set_output_delay 0 -clock [dict get $port_clock $port] $object
+    }
+  }
+}
+
+proc write_port_report {path title nominal derated} {
+  set output [open $path w]
+  puts $output "# port direction side transition nominal_ps derated_ps, $title"
+  dict for {key value} $nominal {
+    if {$value eq ""} {
+      puts $output "$key - -"
+    } else {
+      puts $output [format "%s %.3f %.3f" $key $value [dict get $derated $key]]
+    }
+  }
+  close $output
+}

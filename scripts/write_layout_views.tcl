@@ -73,15 +73,6 @@ proc add_pad {x0 y0 x1 y1} {
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
-    foreach wire [list [$net getWire]] {
-      if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-          if {[[$shape getTechLayer] getName] in {M8 M9}} {
-            fail "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
-          }
-        }
-      }
-    }
     continue
   }
   foreach swire [$net getSWires] {

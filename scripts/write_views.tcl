@@ -35,7 +35,7 @@ foreach clock [all_clocks] {
 puts "parasitics: [read_parasitics $spef_path]"
 
 # Model
-set written [file join $views vsd_$corner.lib.raw]
+set written [file join $views timing_model_$corner.lib.raw]
 write_timing_model -library_name vsd_$corner -cell_name vsd $written
 
 # Generator note in the library's own comment attribute
@@ -62,7 +62,7 @@ foreach {name type} {VDD primary_power VSS primary_ground} {
   }
 }
 
-set output [open [file join $views vsd_$corner.lib] w]
+set output [open [file join $views timing_model_$corner.lib] w]
 puts -nonewline $output $text
 close $output
-puts "wrote [file join $views vsd_$corner.lib]"
+puts "wrote [file join $views timing_model_$corner.lib]"

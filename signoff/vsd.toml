@@ -21,6 +21,16 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# hand-off views that make views writes and views/ keeps, a late and an early Liberty model
+# for each corner
+[[rebuilt]]
+committed = "views/vsd.lef"
+built = "build/views/vsd.lef"
+
+[[rebuilt]]
+committed = "views/vsd_*.lib"
+built = "build/views/vsd_*.lib"
+
 # modes
 [[mode]]
 name = "func"
