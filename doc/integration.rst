@@ -8,72 +8,187 @@ per shader core. Each is the same flat ASAP7 layout, ``vsd``, with one
 supply domain and two clocks. The ports, stream format and registers are
 specified in the interface document.
 
+Figures below name the run that gave them. Layout, sign-off and power
+figures come from run r09 and its sign-off s04 (flow at commit f6bac6b),
+unless a table says otherwise.
+
 Hand-off
 --------
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from the final routed database into
+``build/views``. The LEF and the six Liberty files are also kept in
+``views/``, and sign-off checks that they equal the ones just built.
 
-=================  ================================================================
-View               Content
-=================  ================================================================
-GDS                the final layout, macros included
-LEF                the abstract, with pins, obstructions and the M9 supply straps
-Liberty            one per corner: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-                   (0.77 V, 0 C)
-netlist            the final Verilog netlist, scan chains stitched
-SPEF               parasitics extracted from the final layout
-SDC                one file per mode, ``func`` and ``shift``
-power              standard-cell power on idle, position-only and full load at SS,
-                   with TT beside
-=================  ================================================================
+=========  ================================  ==========================================================
+View       File                              Content
+=========  ================================  ==========================================================
+GDS        ``vsd.gds``                       the final layout, streamed with the platform's layer map,
+                                             with the standard cells as instances. The kit's SRAMs
+                                             have no layout and stay empty cells.
+LEF        ``vsd.lef``                       the abstract, with the pins as placed, the M9 supply
+                                             straps as the ``VDD`` and ``VSS`` pins, obstructions
+                                             over M1 to M7 and the supply via pads on M8
+Liberty    ``vsd_SS.lib``, ``vsd_TT.lib``,   the functional mode at SS (0.63 V, 100 C), TT (0.7 V,
+           ``vsd_FF.lib``, each with         25 C) and FF (0.77 V, 0 C), each for late analysis
+           an ``_early`` file                with a file for early analysis beside it
+netlist    ``vsd.v``                         the final Verilog netlist, scan chains stitched, without
+                                             taps and fillers
+SPEF       ``vsd.spef``                      parasitics extracted from the final layout
+SDC        ``vsd_func.sdc``,                 the constraints of each mode, with every value resolved,
+           ``vsd_shift.sdc``                 so that they read without any other file
+power      this document                     standard-cell power of three workloads, below
+=========  ================================  ==========================================================
+
+Timing views
+------------
 
 Every port goes straight into a flop or comes straight from one, so the
-Liberty arcs are setup, hold and clock to output against ``clk`` or
-``cfg_clk``. The kit's SRAM views are typical only, so the block's internal
-timing through its macros, and the corner figures that rest on it, are
-estimates.
+Liberty arcs are setup and hold of the inputs and clock to output of the
+outputs, all against the rising edge of ``clk`` or ``cfg_clk``. They are
+measured from the clock pins and include the block's insertion delay. Each
+corner has two files: ``vsd_SS.lib`` for late analysis and
+``vsd_SS_early.lib`` for early analysis (likewise TT and FF), which differ
+only in the clock-to-output arcs. OpenSTA reads them with
+``read_liberty -max`` and ``read_liberty -min``.
+
+Each corner starts from OpenROAD's ``write_timing_model``, run in a session
+of its own, because with several corners loaded the fast model would take
+the slow corner's clock to output. That model is nominal and knows one
+clock-to-output path per output, so its port arcs are then set from flat
+timing of every port of the routed block at the same corner:
+
+* Setup and hold arcs take the flat figures with the block's derates (5%,
+  10% on the SRAMs), since a top level derates no check arc.
+* Clock-to-output arcs stay nominal, because the top level derates them
+  like its own cells. The late file has the latest path and the early file
+  the earliest. For ``in_ready``, ``ref_ready``, ``out_valid`` and
+  ``reg_ack`` the two start at different flops, since the latest comes from
+  the out-of-reset flop that gates each of them.
+
+The views assume the following:
+
+* An ideal edge at every pin, at zero transition. The constraints give each
+  input a ``BUFx2_ASAP7_75t_L`` driver, but the views are written without
+  it, so the top level counts its own drivers once.
+* A top level that derates cell delays by 5% early and late, as the
+  block does. Another derate scales the clock-to-output arcs with it.
+* The functional mode, with ``scan_en`` and ``scan_mode`` held at 0, so
+  those two have no arcs. The scan ports keep the arcs that the kit's scan
+  flops give their scan input in every mode, and their shift-mode budgets
+  are in ``vsd_shift.sdc``. The resets keep ``write_timing_model``'s arc for
+  their one-period bound and have no hold arc.
+* One SPEF for every corner. The kit's extraction rules hold a single
+  corner, so the corners differ in their cells only.
+* The SRAMs' typical-only views at every corner, so the internal timing
+  through the macros, and the corner figures that rest on it, are
+  estimates.
+
+``make views`` reads the LEF and every Liberty file back and holds the
+LEF's pins, straps and obstructions to the database. It then times the LEF
+and each corner's Liberty pair in a top level with one instance of the
+block, for a few ports of each interface, and compares the arcs with flat
+timing of the routed block at the same corner. It fails where an arc is
+more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
+10% slower fails.
 
 Pins
 ----
 
 The three wide interfaces share the north edge on M5 and M7, in the
-neighbour's pin order. From west to east they are ``in_``, ``ref_`` and
-``out_``, with data bits ascending from west to east. The ``out_`` pins lie over
-the eastern 91.5 um of the edge, above the block buffers and the output
-channel. The register port, clocks, resets and scan are on the west edge on
-M4 and M6. The LEF gives every pin's position. The block routes signals on
-M1 to M7 and power on M9 over its whole area, so the top level should
-plan no signal routes across it below M8.
+neighbour's pin order. The register port, clocks, resets and scan are on
+the west edge on M4 and M6. Along each edge the two layers alternate from
+one pin to the next. Positions are in um from the block's lower left
+corner, and the LEF gives every pin.
+
+=====  ======  ==================  ====  ================  ================================================
+Edge   Layers  Group               Pins  Span, um          Order
+=====  ======  ==================  ====  ================  ================================================
+north  M5, M7  compressed stream   130   x 17.3 to 48.8    west to east: ``in_valid``, ``in_ready``,
+                                                           ``in_data[0]`` to ``in_data[127]``
+north  M5, M7  reference stream    66    x 92.7 to 127.0   ``ref_valid``, ``ref_ready``, ``ref_data[0]``
+                                                           to ``ref_data[63]``
+north  M5, M7  decoded output      259   x 127.4 to 218.5  ``out_valid``, ``out_ready``, ``out_last``,
+                                                           ``out_data[0]`` to ``out_data[255]``
+west   M4, M6  register port       73    y 107.9 to 50.3   north to south: ``reg_req``, ``reg_ack``,
+                                                           ``reg_write``, ``reg_addr``, ``reg_wdata``,
+                                                           ``reg_rdata``, each from bit 0
+west   M4, M6  clocks and resets   4     y 48.6 to 40.6    ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``
+west   M4, M6  scan                34    y 38.7 to 2.7     ``scan_en``, ``scan_mode``, ``scan_in``,
+                                                           ``scan_out``, each from bit 0
+=====  ======  ==================  ====  ================  ================================================
+
+The ``out_`` pins lie over the block buffers and the output channel, 0.35 um
+apart. The south and east edges carry no pins.
+
+Placement
+---------
+
+The block is 220.86 by 110.43 um. Its rows stand 2.16 um inside the outline
+on every side, and that margin holds no cell, so the block needs no halo of
+its own. The top level's cells may abut the south and east edges, while the
+north and west edges need room for the top level's wires to the pins. The
+LEF obstructs M1 to M7 over the whole block, so the top level should plan
+no signal routes across it below M8.
 
 Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its M9
-straps (1.0 um wide, one of each supply every 5.4 um, north to south). The
-top-level grid must land on those straps along their length, from M8 or
-from pads on M9. Static IR drop inside the block is held to 3% per rail at SS,
-measured from the M9 pins with the macros counted at 4 mW per two-port
-macro and 6 mW per 64x256 macro. The drop in the top-level grid up to those
-pins adds to it, so it must come out of the top level's own share.
+straps. They run north to south over the core (y 2.15 to 108.28), 1.0 um
+wide, 40 of each. The ``VSS`` straps start at x 3.66 and the ``VDD``
+straps at x 6.36, each every 5.4 um, so the two supplies alternate every
+2.7 um. The top level's grid must land on the straps along their length,
+from V9 and the pad layer above, or from M8. The block's rails reach the
+straps through via stacks whose M8 pads (0.188 by 0.04 um, every 0.54 um
+under each strap, and larger ones over the SRAMs) are obstructions in the
+LEF, so an M8 wire across the block must run between them.
+
+Static IR drop is held to 3% per rail at SS, that is 18.9 mV, for the
+block and the top level together. The block's own drop, with the supply fed
+at its M9 pins, was 1.74% (11.0 mV) in s04, with each two-port macro
+counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.26% (7.9 mV)
+for the top level's grid up to the straps.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.1 GHz and ``cfg_clk`` at 200 MHz, asynchronous to it. The
-block builds its own clock trees from the two pins, and the Liberty arcs are
-measured from those pins, so they include the block's insertion delay. Port budgets count from the
-mean arrival of the clock at the block's port registers. Outside the block an
-input may take 364 ps on ``in_`` and ``out_ready``, 409 ps on ``ref_``,
-and 2.5 ns on the register port, and the outputs allow the same. Each input
-is assumed to be driven by a ``BUFx2_ASAP7_75t_L`` and each output to drive
-2 fF.
+block builds its own clock trees from the two pins. In r09 the registers of
+``clk`` were reached 366 ps after the pin at SS and 215 ps at FF on average
+(s04, clock report). Port budgets count from the mean arrival of the clock
+at the block's port registers, and the resolved SDC names the register
+nearest that mean as the reference pin.
+
+===========================================  ==========  ===========  =============================
+Ports                                        Direction   Clock        Budget outside the block, ps
+===========================================  ==========  ===========  =============================
+``in_valid``, ``in_data``, ``out_ready``     in          ``clk``      364
+``in_ready``                                 out         ``clk``      364
+``ref_valid``, ``ref_data``                  in          ``clk``      409
+``ref_ready``                                out         ``clk``      409
+``out_valid``, ``out_last``, ``out_data``    out         ``clk``      364
+``reg_`` ports                               in and out  ``cfg_clk``  2,500
+``scan_in``, ``scan_out`` (shift mode)       in and out  ``clk``      4,000
+===========================================  ==========  ===========  =============================
+
+The minimum delay is 0 on every port. Sign-off assumes that each input is
+driven by a ``BUFx2_ASAP7_75t_L`` and that each output drives 2 fF.
 
 Both resets are asynchronous, active low, and synchronized inside. The
-clocks must run during every reset. A power-up runs as follows:
+clocks must run during every reset.
+
+=============  ======================  =====================================================
+Reset          Minimum low time        Clears
+=============  ======================  =====================================================
+``rst_n``      8 ``clk`` cycles        all traffic, the tables, STATUS and the vertex count
+``cfg_rst_n``  4 ``cfg_clk`` cycles    the register port's handshake, not the registers
+=============  ======================  =====================================================
+
+A power-up runs as follows:
 
 #. Start both clocks.
-#. Hold ``rst_n`` low for at least 8 ``clk`` cycles and ``cfg_rst_n`` low
-   for at least 4 ``cfg_clk`` cycles. They can be released in either order.
+#. Hold ``rst_n`` and ``cfg_rst_n`` low for their minimum times. They can
+   be released in either order.
 #. Wait at least 6 ``clk`` cycles after ``rst_n`` rises before the first
    register request. Every register then reads 0 except STATUS, which reads
    ``0x00000001`` (IDLE).
@@ -108,15 +223,62 @@ be loaded while traffic runs on the other. For example:
 #. Read the error bits of STATUS now and then, and clear them by writing
    0x1C.
 
+Software must never have 256 or more blocks issued and not yet parsed,
+because HEADER_COUNT wraps at 256.
+
 Scan
 ----
 
 Full scan puts every flop on one of 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, with lockup latches where a chain changes clock. In
-shift mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` at
-1, and the scan ports have a budget of 4 ns each way. In functional mode
-``scan_en`` and ``scan_mode`` must be held at 0. The ``shift`` SDC and the
-final netlist give the chains.
+``scan_out[15:0]``, with lockup latches where a chain changes clock. In r09
+that is 16,415 flops on chains of 1,025 to 1,027, with 5 lockup latches
+(s04). The chains are stitched by location, and the final netlist gives
+their order.
+
+=============  ===========  ===============================================
+Control        Functional   Shift
+=============  ===========  ===============================================
+``scan_en``    held at 0    1 (every scan flop takes its scan input)
+``scan_mode``  held at 0    1
+``clk``        1.1 GHz      100 MHz, in phase with ``cfg_clk``
+``cfg_clk``    200 MHz      100 MHz
+=============  ===========  ===============================================
+
+In shift mode the scan ports have a budget of 4 ns each way.
+
+Power
+-----
+
+The figures are standard-cell power of the routed block at SS with the
+flow's extracted parasitics, with TT beside, read by
+``scripts/power_ratio.sh`` with each workload's activity from its gate-level
+bench run over the traffic window (the quiet stretch for idle). They come
+from r09 (flow at commit f6bac6b), measured in s04, and will be replaced by
+the release run's.
+
+=================  ===============  ===============  ===============  ==============
+Workload           SS, mW           SS leakage, mW   TT, mW           Share of full
+                                                                      load at SS
+=================  ===============  ===============  ===============  ==============
+full load          18.15            1.02             21.16            100%
+position-only      9.99             1.12             11.03            55.0%
+idle               4.12             1.20             3.71             22.7%
+=================  ===============  ===============  ===============  ==============
+
+The SS figures include the leakage beside them. TT leakage was not
+recorded. The specification asks for idle within 15% and position-only
+within 35% of full load, and both are still open.
+
+The SRAMs are not in these figures. The IR-drop analysis counts each
+two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
+64x256 macro (``fakeram7_64x256``, two) at 6 mW, that is 32 mW, or 51 mA
+on each rail at 0.63 V. These are estimates, because the kit's SRAM views
+are typical only and carry no power of their own for SS. A block at full
+load is therefore about 18 + 32 = 50 mW at SS, and six copies about
+300 mW. Sign-off's own power check of r09, which its IR-drop analysis
+uses, read 83.0 mW at SS with the macros counted as above. It is measured
+over the bench run by sign-off's own method and is not reconciled with the
+table.
 
 What the top level must keep
 ----------------------------
@@ -132,3 +294,4 @@ What the top level must keep
 * Both clocks run during resets, and each reset is held for its minimum
   length.
 * ``scan_en`` and ``scan_mode`` are 0 in functional mode.
+* The top level's grid stays within 1.26% of IR drop up to the M9 straps.
