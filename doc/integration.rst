@@ -45,7 +45,8 @@ Timing views
 Every port goes straight into a flop or comes straight from one, so the
 Liberty arcs are setup and hold of the inputs and clock to output of the
 outputs, all against the rising edge of ``clk`` or ``cfg_clk``. They are
-measured from the clock pins and include the block's insertion delay. Each
+measured from the clock pins and include the block's insertion delay, which
+the clock pins also carry as their clock-tree arcs. Each
 corner has two files: ``vsd_SS.lib`` for late analysis and
 ``vsd_SS_early.lib`` for early analysis (likewise TT and FF), which differ
 only in the clock-to-output arcs. OpenSTA reads them with
@@ -75,8 +76,11 @@ The views assume the following:
 * The functional mode, with ``scan_en`` and ``scan_mode`` held at 0, so
   those two have no arcs. The scan ports keep the arcs that the kit's scan
   flops give their scan input in every mode, and their shift-mode budgets
-  are in ``vsd_shift.sdc``. The resets keep ``write_timing_model``'s arc for
-  their one-period bound and have no hold arc.
+  are in ``vsd_shift.sdc``.
+* Asynchronous resets. The arcs of ``rst_n`` and ``cfg_rst_n`` are the
+  setup of their synchronizer's first stage, as ``write_timing_model``
+  gives it, with no hold arc. The top level should bound them as the block
+  does (one core period, no hold check) rather than time them as data.
 * One SPEF for every corner. The kit's extraction rules hold a single
   corner, so the corners differ in their cells only.
 * The SRAMs' typical-only views at every corner, so the internal timing

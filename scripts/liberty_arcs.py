@@ -82,7 +82,9 @@ def annotate(arguments):
     flat, _ = read_report(arguments.flat)
     ports = {key[0] for key in flat}
     done = set()
-    changes = {"setup": [], "hold": [], "latest clock to output": [], "earliest against latest": []}
+    changes = {"nominal checks, flat less model": [], "derated setup, flat less model": [],
+               "derated hold, flat less model": [], "latest output, flat less model": [],
+               "earliest less latest output": []}
     problems = []
     late, early = text, text
     for port, _, brace, close in reversed(groups(text, r'(?<!\w)pin\("([^"]+)"\)\s*\{')):
@@ -110,7 +112,9 @@ def annotate(arguments):
                         continue
                     table = f"{edge}_constraint"
                     _, values, _ = table_values(arc, table)
-                    changes["setup" if side == "max" else "hold"].append(figures[1] - values[0])
+                    changes["nominal checks, flat less model"].append(figures[0] - values[0])
+                    check = "setup" if side == "max" else "hold"
+                    changes[f"derated {check}, flat less model"].append(figures[1] - values[0])
                     late_arc = replace_values(late_arc, table, [figures[1]])
                 early_arc = late_arc
             elif kind == "rising_edge":
@@ -124,8 +128,8 @@ def annotate(arguments):
                     if maximum is None or minimum is None:
                         problems.append(f"{port} has a clock-to-output arc, but no flat path")
                         continue
-                    changes["latest clock to output"].append(maximum[0] - model)
-                    changes["earliest against latest"].append(minimum[0] - maximum[0])
+                    changes["latest output, flat less model"].append(maximum[0] - model)
+                    changes["earliest less latest output"].append(minimum[0] - maximum[0])
                     late_arc = replace_values(late_arc, table, [v + maximum[0] - model for v in values])
                     early_arc = replace_values(early_arc, table, [v + minimum[0] - model for v in values])
             else:
@@ -155,7 +159,7 @@ def annotate(arguments):
     print(f"{arguments.out} and {arguments.early}: {len(done)} ports set from {arguments.flat}")
     for name, values in changes.items():
         if values:
-            print(f"  {name:<24} {len(values):4d} arcs, change {min(values):8.2f} to {max(values):8.2f} ps")
+            print(f"  {name:<32} {len(values):4d} arcs, {min(values):8.2f} to {max(values):8.2f} ps")
     return 0
 
 
@@ -219,7 +223,8 @@ def compare(arguments):
         allowed = max(arguments.tolerance, abs(reference[1]) * arguments.percent / 100)
         verdict = "ok" if abs(difference) <= allowed else "FAIL"
         failures += verdict != "ok"
-        print(f"{port:<14} {check:<6} {edge:<5} {figures[1]:10.2f} {reference[1]:10.2f} {difference:8.2f}  {verdict}")
+        print(f"{port:<14} {check:<6} {edge:<5} {figures[1]:10.2f} {reference[1]:10.2f} {difference:8.2f}  "
+              f"{verdict}")
     if not model:
         print("nothing compared: FAIL")
         return 1
@@ -274,7 +279,8 @@ def main():
     command.add_argument("--table", default="rise_constraint")
     command.add_argument("--factor", type=float, default=1.1)
     arguments = parser.parse_args()
-    commands = {"annotate": annotate, "related": related, "wrapper": wrapper, "compare": compare, "scale": scale}
+    commands = {"annotate": annotate, "related": related, "wrapper": wrapper, "compare": compare,
+                "scale": scale}
     return commands[arguments.command](arguments)
 
 
