@@ -95,6 +95,28 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
+The views in ``views/`` come from the routed r10 database before its
+engineering change (``5_route.odb``, extracted with the flow's rules). On
+it, ``write_timing_model``'s setup and hold arcs equalled nominal flat
+timing of every port to 0.01 ps, and its clock-to-output arcs were 0.1 to
+1.5 ps early. The table gives what setting the arcs from flat timing
+changed, and how the result compares.
+
+======  ============  ============  ===================  ==============  ==============
+Corner  OCV on setup  OCV on hold   Earliest clock to    Arcs compared   Worst
+        arcs, ps      arcs, ps      output before the    in a top level  difference,
+                                    latest, ps                           ps
+======  ============  ============  ===================  ==============  ==============
+SS      5.8 to 31.4   6.3 to 25.8   12.6 to 164.0        80              0.00
+TT      4.3 to 23.5   4.7 to 19.0   9.5 to 131.0         80              0.00
+FF      3.4 to 19.2   3.8 to 15.2   7.4 to 112.2         80              0.00
+======  ============  ============  ===================  ==============  ==============
+
+The input arcs agree by construction, so for them the comparison shows
+that the files are written and read as intended, with no derate of the top
+level applied to a check. The copy with the clock to output of
+``out_data[0]`` made 10% slower failed by 49.8 ps at SS.
+
 Pins
 ----
 
