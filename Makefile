@@ -4,7 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/vsd.toml
 CORES ?= 8
 
-.PHONY: ci model-test cases cases-check function lanes4 early signoff own-checks clock-report views clean
+.PHONY: ci model-test cases cases-check function lanes4 early signoff own-checks clock-report views view-files views-copy clean
 
 # landing checks, the README's test command
 ci: model-test cases-check function lanes4 gpl gpl-check early floorplan-check
@@ -38,16 +38,18 @@ early:
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
 VIEWS = build/views
+VIEW_THREADS ?= 4
 
 views: final
-	mkdir -p $(VIEWS)
-	for corner in SS TT FF; do \
-	  VSD_ODB=$(FINAL_ODB) VSD_SPEF=$(FINAL_SPEF) VSD_CORNER=$$corner VSD_VIEWS=$(VIEWS) FLOW_ROOT=$(CURDIR) \
-	    openroad -no_init -exit scripts/write_views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/vsd.gds
-	cp $(FINAL_SPEF) $(VIEWS)/vsd.spef
-	cp constraints/vsd_func.sdc constraints/vsd_shift.sdc $(VIEWS)/
+	$(MAKE) --no-print-directory view-files
+
+# The views of the databases that FINAL_ODB and FINAL_SPEF name, which are not rebuilt here
+view-files:
+	VIEW_THREADS=$(VIEW_THREADS) scripts/make_views.sh $(FINAL_ODB) $(FINAL_SPEF) $(VIEWS)
+
+# Committed copies of the LEF and Liberty, which sign-off holds to the ones just built
+views-copy:
+	cp $(VIEWS)/vsd.lef $(foreach corner,SS TT FF,$(VIEWS)/vsd_$(corner).lib $(VIEWS)/vsd_$(corner)_early.lib) views/
 
 # the whole sign-off: every level rebuilt, the command, then the project's own scripts
 # Both run whatever the verdict, and the target fails if either does.
