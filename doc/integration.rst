@@ -95,9 +95,10 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
-The views in ``views/`` come from the routed r10 database before its
-engineering change (``5_route.odb``, extracted with the flow's rules). On
-it, ``write_timing_model``'s setup and hold arcs equalled nominal flat
+The views in ``views/`` come from the final r10 database
+(``6_final.odb`` with the flow's SPEF, flow at commit 3238a41), which has no
+engineering change. On it, ``write_timing_model``'s setup and hold arcs
+equalled nominal flat
 timing of every port to 0.01 ps, and its clock-to-output arcs were 0.1 to
 1.5 ps early. The table gives what setting the arcs from flat timing
 changed, and how the result compares.
