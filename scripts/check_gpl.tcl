@@ -23,8 +23,10 @@ proc evaluate {name body} {
 
 # Slow corner views
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# RVT comes in after the tree only, but repair may place it earlier too.
 foreach lib [concat [lsort [glob $lib_dir/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*]] \
                [lsort [glob $lib_dir/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*]] \
+               [lsort [glob $lib_dir/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*]] \
                $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_64x256.lib] {
   read_liberty $lib
 }

@@ -42,11 +42,12 @@ proc open_database {path} {
 }
 
 # Liberty of one corner
-# The block uses LVT and SLVT cells. The macros have a typical view only, which serves every corner.
+# The block uses LVT, SLVT and RVT cells. The macros have a typical view only, which serves every
+# corner.
 proc corner_libraries {corner} {
   global platform
   set files {}
-  foreach vt {LVT SLVT} {
+  foreach vt {LVT SLVT RVT} {
     set found {}
     foreach file [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] {
       if {![string match *FAKE* $file] && ![string match *_250407* $file]} {
