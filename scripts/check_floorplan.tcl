@@ -54,7 +54,9 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Utilization at floorplan
-# The synthesized cells and macros over the core, as the outline was sized.
+# The outline was sized from the synthesized area at 54% at RTL freeze (fa94c73) and is fixed
+# since, as the specification's die-area limit holds it. The die must be the flow's DIE_AREA
+# within that limit, and the utilization that the current RTL gives on it is reported.
 evaluate utilization {
   set target [setting VSD_CORE_UTILIZATION]
   if { ![file exists $synth_file] } {
@@ -69,8 +71,12 @@ evaluate utilization {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {100.0 * $area / $core_area}]
-  rule utilization [expr {$target == 54 && abs($utilization - 54.0) <= 1.0}] \
-    [format "%.1f%% of %.0f um2 (flow setting %s%%, target 54%%)" $utilization $core_area $target]
+  lassign [setting DIE_AREA] x0 y0 x1 y1
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set frozen [expr {abs([um [$die dx]] - ($x1 - $x0)) < 0.001 && abs([um [$die dy]] - ($y1 - $y0)) < 0.001}]
+  rule utilization [expr {$target == 54 && $frozen && $die_area <= 24390.0}] \
+    [format "die %.3f x %.3f um (%.0f um2, frozen outline %s x %s, at most 24390), %.1f%% of the %.0f um2 core (54%% at RTL freeze)" \
+      [um [$die dx]] [um [$die dy]] $die_area [expr {$x1 - $x0}] [expr {$y1 - $y0}] $utilization $core_area]
 }
 
 # Outline

@@ -43,4 +43,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Die one placement row taller than the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 270}]]
+puts "damaged: die now [expr {[$die dy] + 270}] dbu tall"
+
 write_db $::env(VSD_DAMAGED_ODB)
