@@ -53,7 +53,8 @@ views-copy:
 
 # the whole sign-off: every level rebuilt, the command, then the project's own scripts
 # Both run whatever the verdict, and the target fails if either does.
-signoff: final
+# The views come first, since sign-off holds the committed ones to them.
+signoff: final views
 	status=0; \
 	signoff run $(CONFIG) -j $(CORES) --out build/signoff/vsd || status=1; \
 	$(MAKE) own-checks || status=1; \
