@@ -9,8 +9,11 @@ supply domain and two clocks. The ports, stream format and registers are
 specified in the interface document.
 
 Figures below name the run that gave them. Layout, sign-off and power
-figures come from run r09 and its sign-off s04 (flow at commit f6bac6b),
-unless a table says otherwise.
+figures come from run r10 and its sign-off s05 (frozen RTL, flow at commit
+3238a41), whose database the views in ``views/`` were written from, unless a
+table says otherwise. The current RTL adds clock gates for power and has
+been taken to the clock tree only (r13), so these figures describe the
+block as r10 built it.
 
 Hand-off
 --------
@@ -172,17 +175,17 @@ LEF, so an M8 wire across the block must run between them.
 
 Static IR drop is held to 3% per rail at SS, that is 18.9 mV, for the
 block and the top level together. The block's own drop, with the supply fed
-at its M9 pins, was 1.74% (11.0 mV) in s04, with each two-port macro
-counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.26% (7.9 mV)
+at its M9 pins, was 1.72% (10.8 mV) in s05, with each two-port macro
+counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.28% (8.1 mV)
 for the top level's grid up to the straps.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.1 GHz and ``cfg_clk`` at 200 MHz, asynchronous to it. The
-block builds its own clock trees from the two pins. In r09 the registers of
-``clk`` were reached 366 ps after the pin at SS and 215 ps at FF on average
-(s04, clock report). Port budgets count from the mean arrival of the clock
+block builds its own clock trees from the two pins. In r10 the registers of
+``clk`` were reached 378 ps after the pin at SS and 224 ps at FF on average
+(s05, clock report). Port budgets count from the mean arrival of the clock
 at the block's port registers, and the resolved SDC names the register
 nearest that mean as the reference pin.
 
@@ -257,9 +260,9 @@ Scan
 ----
 
 Full scan puts every flop on one of 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, with lockup latches where a chain changes clock. In r09
-that is 16,415 flops on chains of 1,025 to 1,027, with 5 lockup latches
-(s04). The chains are stitched by location, and the final netlist gives
+``scan_out[15:0]``, with lockup latches where a chain changes clock. In r10
+that is 16,415 flops on chains of 1,025 and 1,026, with 6 lockup latches
+(s05). The chains are stitched by location, and the final netlist gives
 their order.
 
 =============  ===========  ===============================================
@@ -276,25 +279,26 @@ In shift mode the scan ports have a budget of 4 ns each way.
 Power
 -----
 
-The figures are standard-cell power of the routed block at SS with the
-flow's extracted parasitics, with TT beside, read by
+The figures are standard-cell power at SS with TT beside, read by
 ``scripts/power_ratio.sh`` with each workload's activity from its gate-level
-bench run over the traffic window (the quiet stretch for idle). They come
-from r09 (flow at commit f6bac6b), measured in s04, and will be replaced by
-the release run's.
+bench run over the traffic window (the quiet stretch for idle). The routed
+figures come from r10 (s05), with the flow's extracted parasitics. The
+figures of the current RTL come from r13 after the clock tree, with wires
+estimated from placement, and will read somewhat higher once routed.
 
-=================  ===============  ===============  ===============  ==============
-Workload           SS, mW           SS leakage, mW   TT, mW           Share of full
-                                                                      load at SS
-=================  ===============  ===============  ===============  ==============
-full load          18.15            1.02             21.16            100%
-position-only      9.99             1.12             11.03            55.0%
-idle               4.12             1.20             3.71             22.7%
-=================  ===============  ===============  ===============  ==============
+=================  ==========  ===============  ==========  ==============  ==============
+Workload           SS, mW      SS leakage, mW   TT, mW      Share of full   Current RTL,
+                                                            load at SS      r13, SS
+=================  ==========  ===============  ==========  ==============  ==============
+full load          17.69       1.01             20.60       100%            17.21 (100%)
+position-only      9.70        1.10             10.68       54.8%           8.21 (47.7%)
+idle               3.95        1.18             3.53        22.3%           2.02 (11.7%)
+=================  ==========  ===============  ==========  ==============  ==============
 
 The SS figures include the leakage beside them. TT leakage was not
 recorded. The specification asks for idle within 15% and position-only
-within 35% of full load, and both are still open.
+within 35% of full load. The current RTL meets the first after the tree,
+and the second is open.
 
 The SRAMs are not in these figures. The IR-drop analysis counts each
 two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
@@ -302,8 +306,8 @@ two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
 on each rail at 0.63 V. These are estimates, because the kit's SRAM views
 are typical only and carry no power of their own for SS. A block at full
 load is therefore about 18 + 32 = 50 mW at SS, and six copies about
-300 mW. Sign-off's own power check of r09, which its IR-drop analysis
-uses, read 83.0 mW at SS with the macros counted as above. It is measured
+300 mW. Sign-off's own power check of r10, which its IR-drop analysis
+uses, read 82.65 mW at SS with the macros counted as above. It is measured
 over the bench run by sign-off's own method and is not reconciled with the
 table.
 

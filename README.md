@@ -9,45 +9,53 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout (r09)](runs/img/r09_route.png)
+![routed layout (r10)](runs/img/r10_route.png)
 
-The design is **not signed off**. The table gives each target with the
-figure measured so far, the run that made it and the commit it comes from.
-Layout and sign-off figures come from r09 and s04, whose flow is at commit
-f6bac6b (RTL frozen at fa94c73). The first `make signoff` from a clean
-checkout was r08 and s03 at commit 96bd9c1. Bench figures come from s04
-and equal those of commit 9e2d9ae.
+The design is **not signed off**. Two builds stand behind the figures below.
+
+- **r10 and s05** are the last routed block and its whole sign-off run. They
+  come from the frozen RTL (fa94c73) with the flow of commit 3238a41, and
+  the hand-off views in `views/` are theirs.
+- **The current RTL** (merged at 5e25e9e) adds architectural clock gates, a
+  ring of the newest vertices, row reads of the position bank and plane
+  groups that carry two components, for the power targets and the wide
+  block. Its bench, coverage and mutants pass (CI), and it has been taken to
+  the clock tree only (r11, r13, r14), where power was judged. It has not
+  been routed.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | +9.3 ps setup over both modes and every corner, extracted | r09, s04 |
-| hold, SS and FF | no violation | +2.7 ps at FF over both modes, extracted | s04 |
-| configuration clock | 200 MHz, asynchronous | met in sign-off timing, whose worst setup is on `clk` | s04 |
-| full-load throughput | at least 0.95 words per lane cycle | 0.992 | s04, bench `test=full_load` |
-| position-only rate | one vertex per cycle | 1.016 vertices per cycle over the output window | s04, bench `test=positions` |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s04, bench |
-| outline | 2:1, north edge long, 54% at the floorplan | core 216.54 x 106.11 um at 54.0%, die 220.86 x 110.43 um | r09, RTL freeze |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | s04 |
-| cells | about 50,000 placed | 45,935 synthesized, 61,196 placed after the tree and 2,810 hold buffers | r09, s04 |
-| scan | full scan on 16 chains | 16,415 flops on 16 chains of 1,025 to 1,027, 5 lockup latches; shift simulation passes on every chain | s04 |
-| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 39.7 ps, 30.3 ps | s04 |
-| clock gating | at least 90% of flops gated | 97.4% | s04 |
-| SLVT share | at most 32% of cells | 1.3% | s04 |
-| idle power | within 15% of full load | 22.7% at SS (17.5% at TT), routed: **open** | s04 |
-| position-only power | within 35% of full load | 55.0% at SS (52.1% at TT), routed: **open** | s04 |
-| static IR drop | within 3% per rail | 1.74% (11.0 mV) at SS | s04 |
-| routing, DRC, LVS | clean | router 0 violations; routing, DRC (56 of 276 windows) and LVS pass | r09, s04 |
-| electrical | Liberty slew limit 0.32 ns | 27 data pins over at SS, worst 0.3428 ns: **open** | s04 |
-| signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off: 27 checks pass, electrical (27 slews) and goals (test=wide 0.940 against 0.95) are open, and the rest have nothing to judge | s04 |
+| core clock | 1.1 GHz (909 ps) at SS | +15.7 ps setup over both modes and every corner, extracted | r10, s05 |
+| hold, SS and FF | no violation | -2.2 ps at FF on one scan input, both modes: **open** | s05 |
+| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s05 |
+| full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load`, current RTL (CI) |
+| wide block | at least 0.95 words per lane cycle | 0.9924 on the current RTL; 0.9399 on r10's | bench `test=wide`; s05 |
+| position-only rate | one vertex per cycle | 1.016 vertices per cycle | bench `test=positions` |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | bench |
+| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; the current RTL fills 55.7% of it | r10, r14 |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | s05 |
+| cells | about 50,000 placed | 45,935 synthesized (frozen RTL), 49,579 (current RTL) | r10, r11 |
+| scan | full scan on 16 chains | 16 chains of 1,025 to 1,026 flops, 6 lockup latches; shift simulation passes on every chain | s05 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 29.5 ps, 25.1 ps | s05 |
+| clock gating | at least 90% of flops gated | 97.4% (frozen RTL), 99.8% (current RTL, synthesis) | s05, r11 |
+| SLVT share | at most 32% of cells | 1.5% | s05 |
+| idle power | within 15% of full load | 22.3% routed on the frozen RTL; 11.7% on the current RTL after the tree, with placed wires, not yet routed | s05, r13 |
+| position-only power | within 35% of full load | 54.8% routed on the frozen RTL; 47.7% on the current RTL after the tree (two of three attempts): **open** | s05, r13 |
+| static IR drop | within 3% per rail | 1.72% (10.8 mV) at SS | s05 |
+| routing, DRC, LVS | clean | router 0 violations; routing, DRC (56 of 276 windows) and LVS pass | r10, s05 |
+| electrical | Liberty slew limit 0.32 ns | 2 scan-enable pins over at SS, worst 0.3313 ns (27 data pins in s04): **open** | s05 |
+| signoff | SIGNOFF PASS | SIGNOFF FAIL on r10, not signed off: slack fails (the hold miss), electrical and goals are open, 24 checks pass | s05 |
 
 Open items are listed in `signoff/pending` and in the run records under
-`runs/`. The second review's wide block (32-bit positions and 13 components
-at width 10) reaches 0.940 against 0.95 and stays open
-(doc/design_review.rst). Both power ratios are open and need RTL work on
-the per-vertex path and the clock tree above the gates. Four clock-gate
-enables are reached from `out_ready` and `reg_req` in the same cycle,
-against the plan (doc/design_review.rst). The flow has no engineering-change
-stage that has been shown to work, so the last slews stay open.
+`runs/`. The scripted ECO stage (`flow/eco.tcl`, `make eco`) repairs the hold
+miss and both slews on r10's routed database, but its incremental detailed
+route did not converge within an hour at 12 threads, so `make final` and
+sign-off read the routed database without it. The position-only ratio has
+had two of its three attempts (r11, r13) and misses by 13 points after the
+tree. The idle ratio passes after the tree on the current RTL and has not
+been measured routed. The committed views belong to r10, so a `make signoff`
+of the current RTL rebuilds views that differ from them until they are
+committed again from its routed block.
 
 ## Test command
 
@@ -87,14 +95,17 @@ Icarus Verilog and Python 3.11 (standard library only).
 |---|---|
 | `make place` | the placed database under `build/flow` (`build/` may be a link to a cache folder) |
 | `make final` (from `flow/flow.mk`) | the clock tree, routing, fill, final report and GDS |
-| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and both SDCs in `build/views` |
-| `make signoff` | everything from a clean checkout, then `signoff run signoff/vsd.toml` and every own script (`make own-checks`) |
+| `make eco`, `make eco-final` | the ECO stage on the routed database, in flow variant `eco`, and its final report and GDS (not yet converging on this block) |
+| `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`; `make views-copy` puts the LEF and Liberty into `views/` |
+| `make signoff` | everything from a clean checkout, the views, then `signoff run signoff/vsd.toml` and every own script (`make own-checks`) |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
 | `make cases` | the bench cases, regenerated from the reference model |
 
-Each flow stage keeps a hash of its inputs and reruns only when their
-content changes. On 8 cores the flow takes about 25 minutes to global route;
-detailed routing of this block takes most of an hour more.
+Each flow stage keeps a hash of its inputs, with paths taken relative to the
+checkout, and reruns only when their content changes, so a checkout at
+another path reuses the stages already built (s05 ran from such a checkout).
+On 12 threads the flow takes about 40 minutes to global route, and detailed
+routing of this block took 1 h 51 min and 25.9 GB in r10.
 
 The clock report (`scripts/clock_report.tcl`) times the routed database with
 its SPEF at one corner per OpenROAD session, because OpenSTA mixes the clock
@@ -103,6 +114,6 @@ arrival at the register clock pins as minimum, mean, maximum and skew, for
 gated and ungated registers apart and for the macro clock pins. It then lists
 the registers and clock gates on port paths by their offset from the mean
 register arrival, which the port budgets count from. It passes no verdict on
-the tree. On the r07 database at SS, `clk` reaches 16,396 registers between
-298 and 395 ps, and a clock gate on a path from `out_ready` is clocked
-122 ps ahead of the mean.
+the tree. On r10 at SS, `clk` reaches 16,384 registers between 335.6 and
+410.5 ps, and a clock gate on a path from `out_ready` is clocked 129 ps
+ahead of the mean; the current RTL has no clock gate on a port path (r11).
