@@ -103,3 +103,8 @@ export SKIP_ANTENNA_REPAIR = 1
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(VSD_ROOT)/flow/final_pre.tcl
+
+# ECO
+# The ECO's routing round has not converged on this block (runs/r10_fanout_bound.rst), so the
+# stage keeps to its threshold-voltage swaps.
+export VSD_ECO_ROUTE = 0

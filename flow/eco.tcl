@@ -47,6 +47,131 @@ proc timing_figures {} {
 }
 set before [timing_figures]
 
+# Threshold-voltage swaps
+# A driver of a pin over the slew limit moves to its SLVT twin, and the cell that drives an
+# endpoint short of hold to its RVT twin, a round at a time up the path. Twins share the
+# footprint, so every wire stays as it is. A swap that costs setup is undone. When nothing is
+# left to repair, the stage ends here and nothing is routed again (on r10 the routing round did
+# not converge, runs/r10_fanout_bound.rst).
+proc swap_twin {inst flavour} {
+  set master [[$inst getMaster] getName]
+  if { ![regsub {_ASAP7_75t_(L|SL|R)$} $master "_ASAP7_75t_$flavour" twin] || $twin eq $master } {
+    return ""
+  }
+  set twin_master [[ord::get_db] findMaster $twin]
+  if { $twin_master eq "NULL" } {
+    return ""
+  }
+  $inst swapMaster $twin_master
+  return $master
+}
+proc report_lines {command} {
+  utl::teeStringBegin
+  eval $command
+  return [split [utl::teeStringEnd] "\n"]
+}
+proc pin_driver {iterm} {
+  if { $iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" } {
+    return ""
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if { [$driver isOutputSignal] } {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+proc db_iterm {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if { $pin eq "" } {
+    return ""
+  }
+  return [sta::sta_to_db_pin $pin]
+}
+set setup_floor [tcl::mathfunc::min 0.0 [sta::worst_slack -max]]
+set swaps {}
+foreach line [report_lines {report_check_types -max_slew -violators}] {
+  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
+    set driver [pin_driver [db_iterm $pin_name]]
+    if { $driver ne "" && ![dict exists $swaps [$driver getName]] } {
+      set old [swap_twin $driver SL]
+      if { $old ne "" } {
+        dict set swaps [$driver getName] [list $old slew]
+      }
+    }
+  }
+}
+for {set round 0} {$round < 4} {incr round} {
+  set ends {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -scenes $corner \
+        -group_path_count 100 -endpoint_path_count 1] {
+      lappend ends [sta::sta_to_db_pin [get_property $path_end endpoint]]
+    }
+  }
+  set ends [lsort -unique $ends]
+  if { ![llength $ends] } {
+    break
+  }
+  foreach end_iterm $ends {
+    # up the path to the first cell that is no register, clock cell or RVT already
+    set driver [pin_driver $end_iterm]
+    for {set step 0} {$step < $round + 1 && $driver ne ""} {incr step} {
+      set master [[$driver getMaster] getName]
+      if { [regexp {^(SDF|DFF|DLL|ICG)} $master] } {
+        set driver ""
+        break
+      }
+      if { [string match *_ASAP7_75t_L $master] && ![dict exists $swaps [$driver getName]] } {
+        break
+      }
+      set driver [pin_driver [$driver findITerm A]]
+    }
+    if { $driver ne "" && [string match *_ASAP7_75t_L [[$driver getMaster] getName]] } {
+      set old [swap_twin $driver R]
+      if { $old ne "" } {
+        dict set swaps [$driver getName] [list $old hold]
+      }
+    }
+  }
+}
+if { [sta::worst_slack -max] < $setup_floor } {
+  dict for {name entry} $swaps {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $entry 0]]
+  }
+  puts "ECO: the swaps cost setup and were undone"
+  set swaps {}
+}
+dict for {name entry} $swaps {
+  puts "ECO: [lindex $entry 1] swap $name [lindex $entry 0] to [[[$block findInst $name] getMaster] getName]"
+}
+set swapped [timing_figures]
+puts "ECO: after the swaps: $swapped"
+set clean [expr {[dict get $swapped slew] == 0 && [dict get $swapped capacitance] == 0
+  && [dict get $swapped fanout] == 0 && [dict get $swapped "hold endpoints"] == 0
+  && [dict get $swapped "setup endpoints"] == 0}]
+# VSD_ECO_ROUTE = 0 keeps the stage to the swaps, for a block whose routing round has not
+# converged; what the swaps leave is then reported and stays open.
+set route_round [expr {![info exists ::env(VSD_ECO_ROUTE)] || $::env(VSD_ECO_ROUTE)}]
+if { $clean || !$route_round } {
+  write_db $::env(RESULTS_DIR)/5_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+  set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+  set summary [list "ECO: [dict size $swaps] threshold-voltage swaps, no cell added or moved, no net routed again" \
+    "ECO: [expr {$clean ? {nothing left to repair} : {left open, since VSD_ECO_ROUTE is 0}}]" \
+    [format "ECO: %-18s %10s %10s" figure before after]]
+  foreach key [dict keys $before] {
+    lappend summary [format "ECO: %-18s %10s %10s" $key [dict get $before $key] [dict get $swapped $key]]
+  }
+  lappend summary [format "ECO: %.1f min at %d threads" [expr {([clock seconds] - $start) / 60.0}] [ord::thread_count]]
+  foreach line $summary {
+    puts $line
+    puts $report $line
+  }
+  close $report
+  exit 0
+}
+
 # Cells and the pins of each signal net
 proc cell_states {block} {
   set cells [dict create]
