@@ -52,8 +52,7 @@ CTS_HASH := $(call flow_hash,cts $(PLACE_HASH) $(call config_before,Global route
 GRT_HASH := $(call flow_hash,grt $(CTS_HASH) $(call config_before,Final report),$(GRT_INPUTS))
 ROUTE_HASH := $(call flow_hash,route $(GRT_HASH),$(ROUTE_INPUTS))
 ECO_HASH := $(call flow_hash,eco $(ROUTE_HASH),$(ECO_INPUTS))
-FINAL_HASH := $(call flow_hash,final $(ROUTE_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
-ECO_FINAL_HASH := $(call flow_hash,final $(ECO_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
+FINAL_HASH := $(call flow_hash,final $(ECO_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
 
 # $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets, $(5) variant
 # when not FLOW_VARIANT (a later FLOW_VARIANT among the targets then passes it to ORFS)
@@ -76,7 +75,7 @@ GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan gpl place cts grt route eco eco-final final clean-flow gpl-check floorplan-check
+.PHONY: synth floorplan gpl place cts grt route eco final clean-flow gpl-check floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_HASH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -99,19 +98,15 @@ grt: cts
 route: grt
 	$(call flow_stage,route,$(ROUTE_HASH),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-final: route
-	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
-
-# Repair on the extracted wires, then the new cells placed and only the touched nets routed again.
-# Its detailed route has not yet converged on this block (runs/r10), so final and sign-off read
-# the routed database without it.
+# Repair on the extracted wires, threshold-voltage swaps first. A routing round for new and
+# resized cells follows unless VSD_ECO_ROUTE is 0 (flow/config.mk).
 eco: route
 	$(call flow_stage,eco,$(ECO_HASH),5_route.odb,FLOW_VARIANT=$(ECO_VARIANT) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  VSD_ECO_ODB=$(FLOW_RESULTS)/5_route.odb VSD_ECO_SPEF=$(FLOW_WORK)/objects/asap7/vsd/$(ECO_VARIANT)/5_4_eco_routed.spef,$(ECO_VARIANT))
 
-eco-final: eco
-	$(call flow_stage,final,$(ECO_FINAL_HASH),6_final.gds,FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc \
+final: eco
+	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report do-gds,$(ECO_VARIANT))
 
 gpl-check: gpl

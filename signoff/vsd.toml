@@ -3,14 +3,16 @@ include = "signoff/vsd.limits.toml"
 design = "design.json"
 patience = 4
 
-# -D results=... points a working run at another flow variant, for example the ECO's
+# The layout is the ECO's, the netlist that of synthesis. -D results=... and -D eco=... point a
+# working run at other flow variants.
 [vars]
 results = "build/flow/results/asap7/vsd/base"
+eco = "build/flow/results/asap7/vsd/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+odb = "$eco/6_final.odb"
+gds = "$eco/6_final.gds"
 
 # kit macros with the project's own simulation models
 [[macro]]
