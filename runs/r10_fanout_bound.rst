@@ -41,3 +41,40 @@ Hold repair needed more than twice the buffers of r09 at the same RTL and
 flow settings apart from the margin and the fanout bound. The run was made
 on a replaced machine, and the report does not show why. The extra buffers
 are nearly all on scan-chain inputs.
+
+ECO stage
+---------
+
+The ECO stage reads the routed database, extracts it in a session of its
+own, and repairs on the extracted wires. Its first version went straight to
+``repair_design`` and ``repair_timing``, which added 3 buffers for the slew
+net and 15 hold buffers. Placing them, removing and restoring the fillers
+and routing the touched nets again did not converge at 12 threads::
+
+    [ERROR DRT-1231] ... u_bitplane.g_entry[2].g_group[6].group_data[108]$_DFF_P_/SE
+    [INFO DRT-0199]   Number of violations = 4183.
+        Completing 80% with 4140 violations.
+
+It was stopped after 53 minutes (25.3 GB). Why a few new cells led to
+thousands of router violations was not found.
+
+The stage now tries same-footprint threshold-voltage swaps first, which
+leave every wire in place: the driver of a pin over the slew limit moves to
+its SLVT twin, and the cell that drives an endpoint short of hold to its RVT
+twin. The routing round follows only where the swaps leave something and
+``VSD_ECO_ROUTE`` is not 0, and the flow sets it to 0 until that round
+converges. On r10, at 12 threads::
+
+    ECO: slew swap fanout14688 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL
+    ECO: 1 threshold-voltage swaps, no cell added or moved, no net routed again
+    ECO: left open, since VSD_ECO_ROUTE is 0
+    ECO: hold fast                -2.2       -2.2
+    ECO: hold endpoints              1          1
+    ECO: slew                        2          0
+    ECO: 1.6 min at 12 threads
+
+The hold miss stays. Its path runs from ``u_blk_buf.record_count[1]``
+through one hold buffer (``hold14728``, BUFx2 LVT) to a scan input, and r10
+was built without RVT, so the database has no RVT twin for that buffer.
+The final report and GDS then ran in the flow variant ``eco``; s06 signs
+that database off.

@@ -11,7 +11,7 @@ vsd,exceptions,12
 vsd,hold_slack_ns,-0.002229
 vsd,max_delays_ns,0.909
 vsd,period_ns,0.909
-vsd,power_mw,82.6504
+vsd,power_mw,82.6505
 vsd,setup_slack_ns,0.015664
 vsd,synth_cells,45935
 vsd,timed_endpoints,68512
