@@ -18,7 +18,7 @@ holds the report lines behind its row.
    r07, "bank 8, chains stitched", detailed route, not timed, not timed, not timed, 0, "0 (router)", "15,626 (68%)", r07_detailed_route.rst
    r08, "bank 8, frozen RTL", "GDS, whole sign-off", "+15.3, extracted", 0, "+3.9 at FF, extracted", 0, "0 (router), 36 M7.W.2 (deck, sampled)", "15,518 (67.5%)", r08_first_full_pass.rst
    r09, "bank 8, frozen RTL", "GDS, whole sign-off", "+9.3, extracted", 0, "+2.7 at FF, extracted", 0, "0 (router), 0 (deck, sampled)", "15,600 (67.9%)", r09_fixes_of_s03.rst
-   r10, "bank 8, frozen RTL, fanout bound", "GDS, whole sign-off (s05)", "+3.5 at global route", 0, "see s05", 0, "0 (router)", "15,076 (66%) at global route", r10_fanout_bound.rst
+   r10, "bank 8, frozen RTL, fanout bound", "GDS, ECO, whole sign-off (s05, s07)", "+15.7, extracted", 0, "-2.2 at FF, extracted", 0, "0 (router), 0 (deck, sampled)", "15,076 (66%) at global route", r10_fanout_bound.rst
    r11, "gated RTL (dcb294c)", clock tree, -526.3 (mending fault), -11458.9, +0.2, not run, not run, "15,438 (67%)", r11_gated_tree.rst
    r12, "gated RTL", "clock tree, stopped in hold mending", not timed, not timed, not timed, not run, not run, no database, r13_tree_buffers.rst
    r13, "gated RTL", clock tree, -92.7, -6082.5, -272.0, not run, not run, not recorded, r13_tree_buffers.rst
@@ -27,5 +27,5 @@ holds the report lines behind its row.
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
 s02_checks_routed.rst (r07), s03_signoff_r08.rst, the first whole
-``make signoff`` from a clean checkout (r08), s04_signoff_r09.rst and s05_signoff_r10.rst.
+``make signoff`` from a clean checkout (r08), s04_signoff_r09.rst, s05_signoff_r10.rst and s06_signoff_r10_eco.rst (s06 and s07, after the ECO stage).
 The power estimate on the placed design is p01_placed_power.rst.

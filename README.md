@@ -13,9 +13,10 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 The design is **not signed off**. Two builds stand behind the figures below.
 
-- **r10 and s05** are the last routed block and its whole sign-off run. They
-  come from the frozen RTL (fa94c73) with the flow of commit 3238a41, and
-  the hand-off views in `views/` are theirs.
+- **r10** is the last routed block, from the frozen RTL (fa94c73) with the
+  flow of commit 3238a41. s05 signed it off as routed, and s07 after the
+  ECO stage (one threshold-voltage swap, commit 96271f1). The hand-off views
+  in `views/` were written from r10 before the ECO.
 - **The current RTL** (merged at 5e25e9e) adds architectural clock gates, a
   ring of the newest vertices, row reads of the position bank and plane
   groups that carry two components, for the power targets and the wide
@@ -26,7 +27,7 @@ The design is **not signed off**. Two builds stand behind the figures below.
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock | 1.1 GHz (909 ps) at SS | +15.7 ps setup over both modes and every corner, extracted | r10, s05 |
-| hold, SS and FF | no violation | -2.2 ps at FF on one scan input, both modes: **open** | s05 |
+| hold, SS and FF | no violation | -2.2 ps at FF on one scan input, both modes: **open** | s05, s07 |
 | configuration clock | 200 MHz, asynchronous | met in sign-off timing | s05 |
 | full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load`, current RTL (CI) |
 | wide block | at least 0.95 words per lane cycle | 0.9924 on the current RTL; 0.9399 on r10's | bench `test=wide`; s05 |
@@ -43,14 +44,17 @@ The design is **not signed off**. Two builds stand behind the figures below.
 | position-only power | within 35% of full load | 54.8% routed on the frozen RTL; 47.7% on the current RTL after the tree (two of three attempts): **open** | s05, r13 |
 | static IR drop | within 3% per rail | 1.72% (10.8 mV) at SS | s05 |
 | routing, DRC, LVS | clean | router 0 violations; routing, DRC (56 of 276 windows) and LVS pass | r10, s05 |
-| electrical | Liberty slew limit 0.32 ns | 2 scan-enable pins over at SS, worst 0.3313 ns (27 data pins in s04): **open** | s05 |
-| signoff | SIGNOFF PASS | SIGNOFF FAIL on r10, not signed off: slack fails (the hold miss), electrical and goals are open, 24 checks pass | s05 |
+| electrical | Liberty slew limit 0.32 ns | no pin over after the ECO; 2 scan-enable pins over as routed (0.3313 ns, s05), 27 data pins in s04 | s07 |
+| signoff | SIGNOFF PASS | SIGNOFF OPEN on r10 after the ECO, not signed off: 25 checks pass, slack (the hold miss) and goals (the frozen RTL's wide block) are open | s07 |
 
 Open items are listed in `signoff/pending` and in the run records under
-`runs/`. The scripted ECO stage (`flow/eco.tcl`, `make eco`) repairs the hold
-miss and both slews on r10's routed database, but its incremental detailed
-route did not converge within an hour at 12 threads, so `make final` and
-sign-off read the routed database without it. The position-only ratio has
+`runs/`. The scripted ECO stage (`flow/eco.tcl`, `make eco`, part of
+`make final`) first swaps cells to their same-footprint SLVT or RVT twins,
+which keeps every wire. On r10 that cleared both slews in 1.6 minutes at 12
+threads. The hold miss needs an RVT twin that r10, built without RVT, does
+not have, and the ECO's routing round, which would add a buffer instead,
+did not converge within an hour at 12 threads, so the flow keeps it off
+(`VSD_ECO_ROUTE = 0`). The position-only ratio has
 had two of its three attempts (r11, r13) and misses by 13 points after the
 tree. The idle ratio passes after the tree on the current RTL and has not
 been measured routed. The committed views belong to r10, so a `make signoff`
