@@ -20,7 +20,8 @@ The design is **not signed off**. Two builds stand behind the figures below.
 - **The current RTL** (merged at 5e25e9e) adds architectural clock gates, a
   ring of the newest vertices, row reads of the position bank and plane
   groups that carry two components, for the power targets and the wide
-  block. Its bench, coverage and mutants pass (CI), and it has been taken to
+  block. Its bench, coverage and mutants pass in `.ci/run` on a clean clone
+  of commit 069e509 (18 minutes on a loaded machine), and it has been taken to
   the clock tree only (r11, r13, r14), where power was judged. It has not
   been routed.
 
@@ -29,7 +30,7 @@ The design is **not signed off**. Two builds stand behind the figures below.
 | core clock | 1.1 GHz (909 ps) at SS | +15.7 ps setup over both modes and every corner, extracted | r10, s05 |
 | hold, SS and FF | no violation | -2.2 ps at FF on one scan input, both modes: **open** | s05, s07 |
 | configuration clock | 200 MHz, asynchronous | met in sign-off timing | s05 |
-| full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load`, current RTL (CI) |
+| full-load throughput | at least 0.95 words per lane cycle | 0.992 | bench `test=full_load`, current RTL (.ci/run at 069e509) |
 | wide block | at least 0.95 words per lane cycle | 0.9924 on the current RTL; 0.9399 on r10's | bench `test=wide`; s05 |
 | position-only rate | one vertex per cycle | 1.016 vertices per cycle | bench `test=positions` |
 | position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | bench |
@@ -54,8 +55,7 @@ which keeps every wire. On r10 that cleared both slews in 1.6 minutes at 12
 threads. The hold miss needs an RVT twin that r10, built without RVT, does
 not have, and the ECO's routing round, which would add a buffer instead,
 did not converge within an hour at 12 threads, so the flow keeps it off
-(`VSD_ECO_ROUTE = 0`). The position-only ratio has
-had two of its three attempts (r11, r13) and misses by 13 points after the
+(`VSD_ECO_ROUTE = 0`). The position-only ratio has had two of its three attempts (r11, r13) and misses by 13 points after the
 tree. The idle ratio passes after the tree on the current RTL and has not
 been measured routed. The committed views belong to r10, so a `make signoff`
 of the current RTL rebuilds views that differ from them until they are
