@@ -72,3 +72,6 @@ judged after the tree, where the position-only ratio misses by more than
 ten points, so routing would not change the verdict. The third attempt is
 still to come; the split points at the per-vertex path outside the tree
 and at the branches that stay clocked on a position-only stream.
+
+The placed layout after r14's tree is ``img/r14_tree.png``
+(scripts/layout_image.py on a DEF written from 4_cts.odb).
