@@ -68,6 +68,10 @@ set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # would miss hold at every SE pin by the tree's insertion delay once the tree is built.
 if {$scan_free} {
   set_input_delay {*}$core 0 [get_ports {scan_en scan_mode}]
+  # The register-port flops head chain 0, so scan_in[0] reaches cfg_clk flops, and the core
+  # clock's input delay would count as a crossing there (-78 ps in r14). Only the shift mode
+  # loads those flops from scan_in, and its own constraints time that path.
+  set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks cfg_clk]
 }
 
 # Register port

@@ -210,6 +210,37 @@ foreach clock {cfg_clk clk} {
   }
 }
 
+# Clock gate groups
+# Within a part, the flops of one clock gate follow each other, and the groups go in the order of
+# their mean place along the band. A hop between two gates' branches carries their skew: in r14,
+# 2,644 of 12,979 such hops needed hold buffers, and 19 of 3,515 hops inside one gate's branches.
+proc by_clock_gate {part} {
+  set members {}
+  set index_sum {}
+  set index 0
+  foreach flop $part {
+    set key [[[$flop findITerm CLK] getNet] getName]
+    dict lappend members $key $flop
+    dict set index_sum $key [expr {[dict exists $index_sum $key] ? [dict get $index_sum $key] + $index : $index}]
+    incr index
+  }
+  set keys {}
+  dict for {key flops} $members {
+    lappend keys [list $key [expr {double([dict get $index_sum $key]) / [llength $flops]}]]
+  }
+  set ordered {}
+  foreach item [lsort -real -index 1 $keys] {
+    lappend ordered {*}[dict get $members [lindex $item 0]]
+  }
+  return $ordered
+}
+for {set i 0} {$i < $chain_count} {incr i} {
+  foreach clock {cfg_clk clk} {
+    set part [by_clock_gate [dict get $parts $i $clock]]
+    dict set parts $i $clock $part
+  }
+}
+
 set chains {}
 for {set i 0} {$i < $chain_count} {incr i} {
   set order {}
@@ -236,6 +267,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
 # SDFH has only QN, so each flop inverts the shifted data. A lockup latch, open while the
 # launching clock is low, is put wherever a chain passes to the other clock.
 set lockups 0
+set gate_hops 0
 set lengths {}
 set wire_um 0.0
 for {set i 0} {$i < $chain_count} {incr i} {
@@ -261,6 +293,10 @@ for {set i 0} {$i < $chain_count} {incr i} {
       incr lockups
     }
     join_pin $flop SI $previous_net
+    if { [string match SDFH* [[$previous getMaster] getName]] &&
+         [[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet] } {
+      incr gate_hops
+    }
     lassign [center $previous] x0 y0
     lassign [center $flop] x1 y1
     set wire_um [expr {$wire_um + double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
@@ -289,4 +325,4 @@ global_connect
 
 puts "Scan stitch: $total flops ([dict get $domain_count clk] on clk, [dict get $domain_count cfg_clk] on cfg_clk) in $chain_count chains"
 puts "Scan stitch: lengths [lsort -integer -unique $lengths], $lockups lockup latches, [dict size $first_stages] synchronizer first stages kept off the chain ends"
-puts [format "Scan stitch: %.0f um of flop to flop distance, %d enables moved to scan_en" $wire_um $moved_enables]
+puts [format "Scan stitch: %.0f um of flop to flop distance, %d hops between clock gates, %d enables moved to scan_en" $wire_um $gate_hops $moved_enables]
