@@ -48,11 +48,11 @@ proc timing_figures {} {
 set before [timing_figures]
 
 # Threshold-voltage swaps
-# A driver of a pin over the slew limit moves to its SLVT twin, and the cell that drives an
-# endpoint short of hold to its RVT twin, a round at a time up the path. Twins share the
-# footprint, so every wire stays as it is. A swap that costs setup is undone. When nothing is
-# left to repair, the stage ends here and nothing is routed again (on r10 the routing round did
-# not converge, runs/r10_fanout_bound.rst).
+# A driver of a pin over the slew limit moves to its SLVT twin, so do the cells of paths short
+# of setup, and the cell that drives an endpoint short of hold to its RVT twin, a round at a
+# time up the path. Twins share the footprint, so every wire stays as it is. Hold swaps that
+# cost setup are undone. When nothing is left to repair, the stage ends here and nothing is
+# routed again (on r10 the routing round did not converge, runs/r10_fanout_bound.rst).
 proc swap_twin {inst flavour} {
   set master [[$inst getMaster] getName]
   if { ![regsub {_ASAP7_75t_(L|SL|R)$} $master "_ASAP7_75t_$flavour" twin] || $twin eq $master } {
@@ -88,7 +88,6 @@ proc db_iterm {pin_name} {
   }
   return [sta::sta_to_db_pin $pin]
 }
-set setup_floor [tcl::mathfunc::min 0.0 [sta::worst_slack -max]]
 set swaps {}
 foreach line [report_lines {report_check_types -max_slew -violators}] {
   if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
@@ -101,6 +100,44 @@ foreach line [report_lines {report_check_types -max_slew -violators}] {
     }
   }
 }
+
+# Every cell on a path within the setup margin moves to its SLVT twin, the capturing register
+# and the clock gates excepted, a round at a time until no path is left inside the margin. In
+# r16 the extracted wires took 114 endpoints from +0.1 ps at global route to -63.4 ps, on
+# select nets that placement had buffered with BUFx3 chains at 150 to 200 ps of slew.
+set setup_margin 8.0
+for {set round 0} {$round < 6} {incr round} {
+  set cells {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -scenes $corner \
+        -group_path_count 5000 -endpoint_path_count 1] {
+      foreach point [lrange [get_property $path_end points] 0 end-1] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if { $iterm ne "" && $iterm ne "NULL" } {
+          dict set cells [[$iterm getInst] getName] 1
+        }
+      }
+    }
+  }
+  set count 0
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if { [string match ICG* [[$inst getMaster] getName]] || [dict exists $swaps $name] } {
+      continue
+    }
+    set old [swap_twin $inst SL]
+    if { $old ne "" } {
+      dict set swaps $name [list $old setup]
+      incr count
+    }
+  }
+  puts "ECO: setup round $round, [dict size $cells] cells on paths within $setup_margin ps, $count to SLVT"
+  if { !$count } {
+    break
+  }
+}
+set setup_floor [tcl::mathfunc::min 0.0 [sta::worst_slack -max]]
+
 for {set round 0} {$round < 4} {incr round} {
   set ends {}
   foreach corner $::env(CORNERS) {
@@ -137,10 +174,12 @@ for {set round 0} {$round < 4} {incr round} {
 }
 if { [sta::worst_slack -max] < $setup_floor } {
   dict for {name entry} $swaps {
-    [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $entry 0]]
+    if { [lindex $entry 1] eq "hold" } {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $entry 0]]
+      dict unset swaps $name
+    }
   }
-  puts "ECO: the swaps cost setup and were undone"
-  set swaps {}
+  puts "ECO: the hold swaps cost setup and were undone"
 }
 dict for {name entry} $swaps {
   puts "ECO: [lindex $entry 1] swap $name [lindex $entry 0] to [[[$block findInst $name] getMaster] getName]"
