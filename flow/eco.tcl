@@ -151,21 +151,12 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   foreach end_iterm $ends {
-    # up the path to the first cell that is no clock cell or RVT already, ending at the
-    # launching register, whose slower RVT clock-to-output mends short scan hops where its
-    # output has 50 ps of setup slack
+    # up the path to the first cell that is no register, clock cell or RVT already
     set driver [pin_driver $end_iterm]
     for {set step 0} {$step < $round + 1 && $driver ne ""} {incr step} {
       set master [[$driver getMaster] getName]
-      if { [regexp {^(DLL|ICG)} $master] } {
+      if { [regexp {^(SDF|DFF|DLL|ICG)} $master] } {
         set driver ""
-        break
-      }
-      if { [regexp {^(SDF|DFF)} $master] } {
-        set output [get_pins -quiet "[$driver getName]/QN"]
-        if { $output eq "" || [get_property $output slack_max] < 50.0 } {
-          set driver ""
-        }
         break
       }
       if { [string match *_ASAP7_75t_L $master] && ![dict exists $swaps [$driver getName]] } {
