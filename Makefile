@@ -54,9 +54,10 @@ views-copy:
 # the whole sign-off: every level rebuilt, the command, then the project's own scripts
 # Both run whatever the verdict, and the target fails if either does.
 # The views come first, since sign-off holds the committed ones to them.
+SIGNOFF_FLAGS ?=
 signoff: final views
 	status=0; \
-	signoff run $(CONFIG) -j $(CORES) --out build/signoff/vsd || status=1; \
+	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/vsd || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
