@@ -36,7 +36,7 @@ built = "build/views/vsd_*.lib"
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/vsd_func.sdc"]
+sdc = ["constraints/vsd_func.sdc", "constraints/vsd_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
