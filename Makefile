@@ -65,7 +65,7 @@ own-checks: final
 	status=0; \
 	scripts/scan_shift.sh --odb $(FINAL_ODB) --work build/scan_shift/final || status=1; \
 	scripts/sim_4state.sh --netlist $(FINAL_ODB) --work build/checks/sim_4state_final || status=1; \
-	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	VSD_ODB=$(FINAL_ODB) VSD_SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb openroad -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_gating.tcl || status=1; \
 	VSD_ODB=$(FINAL_ODB) openroad -no_init -exit scripts/check_vt.tcl || status=1; \
 	scripts/power_ratio.sh --odb $(FINAL_ODB) --spef $(FINAL_SPEF) --work build/checks/power_final || status=1; \

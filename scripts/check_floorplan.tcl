@@ -428,10 +428,11 @@ evaluate scan_flops {
 
 # The next scan flop or lockup latch of a chain, and the net after it. The search runs
 # breadth-first through buffers, inverters and hold delay cells, since a flop's QN also feeds
-# its functional loads through buffers.
+# its functional loads through buffers. Hold repair strings up to a dozen buffers on one hop
+# (r16), so the search goes 32 cells deep.
 proc chain_step {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach iterm [$current getITerms] {
@@ -458,7 +459,7 @@ proc chain_step {net} {
 # Whether a net reaches the named port through buffers, inverters and hold delay cells
 proc reaches_port {net name} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
     set next {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
