@@ -3,6 +3,6 @@
 # The register-port flops head chain 0, so scan_in reaches cfg_clk flops. The crossing bound of
 # vsd_func.sdc would count the core clock's input delay there, which starts at the registers'
 # mean arrival (535 ps in r16) and so leaves less than nothing of the 909 ps. In this mode
-# scan_en is held at 0 and the chains carry no data, and the shift mode times these paths. The
-# flow's copy of vsd_func.sdc sets the same exception while the scan controls are free.
-set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks cfg_clk]
+# scan_en is held at 0 and the chains carry no data, so these paths keep only the capturing
+# clock's period as their bound. The shift mode times them at 100 MHz.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks cfg_clk]
