@@ -98,14 +98,16 @@ specification was written.
      - Full load is the widest legal block (60 beats), the per-vertex path
        is budgeted at 15% of full load, and an estimate from the placed
        netlist with the three activities is made before RTL freeze.
-     - power-ratio run on the placed design, then on the routed design
+     - power-ratio run on the placed design, then on the routed design:
+       48.5% of full load at SS routed (r16), open after three attempts
    * - Power was to be read at a corner other than the targets'. At SS an
        SLVT scan flop leaks about 80 nW against about 1 nW at typical, which
        is worth 4 to 5 points of the 15% idle allowance.
      - medium
      - Power and IR drop are read at SS with TT beside, and clock gates,
        clock buffers and always-clocked flops stay off SLVT.
-     - power-ratio run at SS and TT
+     - power-ratio run at SS and TT: idle 12.1% (TT 8.3%), position-only
+       48.5% (TT 46.2%) routed (r16); SLVT 2.5% of cells, none on the clock
 
 A second reading of the plan found three more cases, all of which held for
 it.
@@ -181,16 +183,19 @@ was checked against the plan in the same way.
      - Each plane group of each bank gets its own copy of the plane word,
        zero unless that group is written, and the port data registers load
        zero while their valid is low.
-     - power-ratio run
+     - power-ratio run: the generic bank's isolation gates took 0.16 mW of
+       r13's position-only run, and 0.02 mW with the split plane word of r15
    * - Clock-gate enables are not all registered. The clock report on the
        r07 database finds ``out_ready`` reaching three clock gates and
        ``reg_req`` one through logic in the same cycle. The plan registers
        every enable, so that a port keeps its whole budget.
      - low
-     - Open, since the RTL is frozen. The gating check on the worst of them
-       (from ``out_ready``) meets setup with 73.9 ps to spare at SS on r07, and the
-       port budgets are met in sign-off timing (s03).
-     - clock report (``make clock-report``), sign-off timing
+     - Fixed in the power change, which registers every gate enable (second
+       reading below). Before it, the gating check on the worst of them
+       (from ``out_ready``) met setup with 73.9 ps to spare at SS on r07.
+     - clock report (``make clock-report``), sign-off timing: no clock gate
+       on a port path after the tree in r11, and the port budgets are met in
+       s10 (r16)
 
 Clock gates, banks and position loop
 ------------------------------------
@@ -298,7 +303,8 @@ sign-off timing at FF.
        about 1.1 mW more saving, or 1.5 mW if leakage stays as in s04, and
        the ratio stays pending until the routed design is measured.
      - power-ratio runs (``test=idle``, ``test=positions``,
-       ``test=full_load``): 48.6% after the clock tree in r11, open
+       ``test=full_load``): 48.6% after the clock tree in r11, 43.5% in r15,
+       48.5% routed with the released RTL (r16), open
    * - The reset text promises one gate edge too many. It says that every
        gate is open in each cycle in which ``rst`` is 1 and in the cycle
        after. Each enable flop takes ``~rst_sync_n``, as ``rst`` does, so the
@@ -318,4 +324,4 @@ sign-off timing at FF.
        one- and two-bit pointers depend on ``out_ready``, too few flops for
        a gate.
      - clock report (``make clock-report``): no clock gate on a port path
-       after the tree in r11
+       after the tree in r11, nor in r16 routed

@@ -9,11 +9,11 @@ supply domain and two clocks. The ports, stream format and registers are
 specified in the interface document.
 
 Figures below name the run that gave them. Layout, sign-off and power
-figures come from run r10 and its sign-off s05 (frozen RTL, flow at commit
-3238a41), whose database the views in ``views/`` were written from, unless a
-table says otherwise. The current RTL adds clock gates for power and has
-been taken to the clock tree only (r13), so these figures describe the
-block as r10 built it.
+figures come from run r16, the release 1.0 build, and its sign-off runs s08
+and s10, whose database the views in ``views/`` were written from, unless a
+table says otherwise. The block is not signed off: hold at FF, six slews,
+the port skew, the clock slew and the position-only power ratio are open
+(``signoff/pending``).
 
 Hand-off
 --------
@@ -98,12 +98,10 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
-The views in ``views/`` come from the final r10 database
-(``6_final.odb`` with the flow's SPEF, flow at commit 3238a41), which has no
-engineering change. On it, ``write_timing_model``'s setup and hold arcs
-equalled nominal flat
-timing of every port to 0.01 ps, and its clock-to-output arcs were 0.1 to
-1.5 ps early. The table gives what setting the arcs from flat timing
+The views in ``views/`` come from the final r16 database (``6_final.odb``
+after the ECO stage, with the flow's SPEF). On it, ``write_timing_model``'s
+setup and hold arcs equalled nominal flat timing of every port to 0.01 ps,
+and its clock-to-output arcs were 0.1 to 1.7 ps early. The table gives what setting the arcs from flat timing
 changed, and how the result compares.
 
 ======  ============  ============  ===================  ==============  ==============
@@ -111,15 +109,15 @@ Corner  OCV on setup  OCV on hold   Earliest clock to    Arcs compared   Worst
         arcs, ps      arcs, ps      output before the    in a top level  difference,
                                     latest, ps                           ps
 ======  ============  ============  ===================  ==============  ==============
-SS      5.8 to 31.4   6.3 to 25.8   12.6 to 164.0        80              0.00
-TT      4.3 to 23.5   4.7 to 19.0   9.5 to 131.0         80              0.00
-FF      3.4 to 19.2   3.8 to 15.2   7.4 to 112.2         80              0.00
+SS      22.5 to 46.5  23.5 to 46.5  18.1 to 215.3        80              0.00
+TT      15.9 to 33.6  16.5 to 33.0  12.5 to 159.4        80              0.00
+FF      12.3 to 26.4  12.7 to 25.4  9.5 to 126.7         80              0.00
 ======  ============  ============  ===================  ==============  ==============
 
 The input arcs agree by construction, so for them the comparison shows
 that the files are written and read as intended, with no derate of the top
 level applied to a check. The copy with the clock to output of
-``out_data[0]`` made 10% slower failed by 49.8 ps at SS.
+``out_data[0]`` made 10% slower failed by 67.8 ps at SS (r16).
 
 Pins
 ----
@@ -175,17 +173,17 @@ LEF, so an M8 wire across the block must run between them.
 
 Static IR drop is held to 3% per rail at SS, that is 18.9 mV, for the
 block and the top level together. The block's own drop, with the supply fed
-at its M9 pins, was 1.72% (10.8 mV) in s05, with each two-port macro
-counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.28% (8.1 mV)
+at its M9 pins, was 1.67% (10.5 mV) in s10, with each two-port macro
+counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.33% (8.4 mV)
 for the top level's grid up to the straps.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.1 GHz and ``cfg_clk`` at 200 MHz, asynchronous to it. The
-block builds its own clock trees from the two pins. In r10 the registers of
-``clk`` were reached 378 ps after the pin at SS and 224 ps at FF on average
-(s05, clock report). Port budgets count from the mean arrival of the clock
+block builds its own clock trees from the two pins. In r16 the registers of
+``clk`` were reached 500 ps after the pin at SS and 290 ps at FF on average,
+and those of ``cfg_clk`` 431 ps and 233 ps (s10). Port budgets count from the mean arrival of the clock
 at the block's port registers, and the resolved SDC names the register
 nearest that mean as the reference pin.
 
@@ -260,10 +258,10 @@ Scan
 ----
 
 Full scan puts every flop on one of 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, with lockup latches where a chain changes clock. In r10
-that is 16,415 flops on chains of 1,025 and 1,026, with 6 lockup latches
-(s05). The chains are stitched by location, and the final netlist gives
-their order.
+``scan_out[15:0]``, with lockup latches where a chain changes clock. In r16
+that is 16,538 flops on chains of 1,033 and 1,034, with 4 lockup latches,
+and the shift simulation passes on every chain. The chains are stitched by
+location and clock gate, and the final netlist gives their order.
 
 =============  ===========  ===============================================
 Control        Functional   Shift
@@ -280,25 +278,27 @@ Power
 -----
 
 The figures are standard-cell power at SS with TT beside, read by
-``scripts/power_ratio.sh`` with each workload's activity from its gate-level
-bench run over the traffic window (the quiet stretch for idle). The routed
-figures come from r10 (s05), with the flow's extracted parasitics. The
-figures of the current RTL come from r13 after the clock tree, with wires
-estimated from placement, and will read somewhat higher once routed.
+``scripts/power_ratio.sh`` on the final r16 database with the flow's
+extracted parasitics, and with each workload's activity from its gate-level
+bench run on the final netlist over the traffic window (the quiet stretch
+for idle). They come from the release run's ``make signoff`` (r16, commit
+9a85d01 for the flow and scripts).
 
 =================  ==========  ===============  ==========  ==============  ==============
-Workload           SS, mW      SS leakage, mW   TT, mW      Share of full   Current RTL,
-                                                            load at SS      r13, SS
+Workload           SS, mW      SS leakage, mW   TT, mW      Share of full   Share of full
+                                                            load at SS      load at TT
 =================  ==========  ===============  ==========  ==============  ==============
-full load          17.69       1.01             20.60       100%            17.21 (100%)
-position-only      9.70        1.10             10.68       54.8%           8.21 (47.7%)
-idle               3.95        1.18             3.53        22.3%           2.02 (11.7%)
+full load          17.86       0.68             21.46       100%            100%
+position-only      8.65        0.75             9.91        48.5%           46.2%
+idle               2.15        0.80             1.77        12.1%           8.3%
 =================  ==========  ===============  ==========  ==============  ==============
 
 The SS figures include the leakage beside them. TT leakage was not
 recorded. The specification asks for idle within 15% and position-only
-within 35% of full load. The current RTL meets the first after the tree,
-and the second is open.
+within 35% of full load. The first is met, and the second is open after
+three attempts (``signoff/pending``). TT reads higher than SS at full load
+because its supply is 0.7 V against 0.63 V, and lower at idle, where
+leakage, which is higher at SS's 100 C, is over a third of the figure.
 
 The SRAMs are not in these figures. The IR-drop analysis counts each
 two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
@@ -306,8 +306,8 @@ two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
 on each rail at 0.63 V. These are estimates, because the kit's SRAM views
 are typical only and carry no power of their own for SS. A block at full
 load is therefore about 18 + 32 = 50 mW at SS, and six copies about
-300 mW. Sign-off's own power check of r10, which its IR-drop analysis
-uses, read 82.65 mW at SS with the macros counted as above. It is measured
+300 mW. Sign-off's own power check of r16, which its IR-drop analysis
+uses, read 77.30 mW with the macros counted as above (s08). It is measured
 over the bench run by sign-off's own method and is not reconciled with the
 table.
 
@@ -325,4 +325,4 @@ What the top level must keep
 * Both clocks run during resets, and each reset is held for its minimum
   length.
 * ``scan_en`` and ``scan_mode`` are 0 in functional mode.
-* The top level's grid stays within 1.26% of IR drop up to the M9 straps.
+* The top level's grid stays within 1.33% of IR drop up to the M9 straps.

@@ -572,7 +572,9 @@ Test
 
 Every flop is on one of 16 scan chains, stitched by location after global
 placement, with a lockup latch wherever a chain passes from one clock to the
-other. In shift mode both clocks run at 100 MHz with ``scan_en`` and
+other. Each chain takes a band of the core, and within it the flops of one
+clock gate follow each other, so that few scan hops cross between two gates'
+branches of the tree, where the skew would need hold buffers. In shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``scan_mode`` at 1. The clock gates are ``ICGx*`` cells inferred in
 synthesis from register enables, with ``scan_en`` on their test pin. The
 gates of the two banks are ``vsd_icg`` instances, one for each slot word of

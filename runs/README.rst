@@ -23,9 +23,12 @@ holds the report lines behind its row.
    r12, "gated RTL", "clock tree, stopped in hold mending", not timed, not timed, not timed, not run, not run, no database, r13_tree_buffers.rst
    r13, "gated RTL", clock tree, -92.7, -6082.5, -272.0, not run, not run, not recorded, r13_tree_buffers.rst
    r14, "gated RTL, cfg_clk aligned", clock tree, "-78.1 (scan_in into the register port), -35.2 on clk", -1200.5, -30.4, not run, not run, "15,348 (67%)", r13_tree_buffers.rst
+   r15, "gated RTL, per-vertex path (branch pos3)", clock tree, "-71.9 (scan_in into the register port), -40.2 on clk", -1068.5, -61.4, not run, not run, "15,252 (66%)", r15_vertex_path.rst
+   r16, "gated RTL, release 1.0", "GDS, ECO, whole sign-off (s08, s10)", "+12.9, extracted", 0, "-8.3 at FF (shift mode), extracted", 0, "0 (router), 0 (deck)", "15,242 (66%) at global route", r16_release.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
 s02_checks_routed.rst (r07), s03_signoff_r08.rst, the first whole
 ``make signoff`` from a clean checkout (r08), s04_signoff_r09.rst, s05_signoff_r10.rst and s06_signoff_r10_eco.rst (s06 and s07, after the ECO stage).
+The release run's sign-off (s08 to s10) is part of r16_release.rst.
 The power estimate on the placed design is p01_placed_power.rst.
