@@ -222,7 +222,10 @@ and the first vertex of a row still reaches the block buffer in its sixth
 cycle. Widths of 33 to 63 keep planes 0 to 31 and the padding of the last
 beat is dropped. Hold across the new tree level was not worked, because the
 plan gives no latency or skew for the gated branches, so it is left to
-sign-off timing at FF.
+sign-off timing at FF. There, s10 on r16 found -1.6 ps in the functional
+mode and -8.3 ps in the shift mode, on register-port crossings whose D-pin
+checks the flow's own timing had dropped. Both are open in
+``signoff/pending`` (runs/r17_eco_routing.rst).
 
 .. list-table::
    :header-rows: 1

@@ -185,7 +185,12 @@ block builds its own clock trees from the two pins. In r16 the registers of
 ``clk`` were reached 500 ps after the pin at SS and 290 ps at FF on average,
 and those of ``cfg_clk`` 431 ps and 233 ps (s10). Port budgets count from the mean arrival of the clock
 at the block's port registers, and the resolved SDC names the register
-nearest that mean as the reference pin.
+nearest that mean as the reference pin. Note that some port registers of
+the input and reference streams are clocked up to 95 ps after that mean at
+SS (s10), against the specification's 5% of the period. The Liberty views
+carry their real arrival, so a top level that times against the views sees
+their setup and hold as they are. The item is open, with the ECO that moves
+them described in runs/r17_eco_routing.rst.
 
 ===========================================  ==========  ===========  =============================
 Ports                                        Direction   Clock        Budget outside the block, ps

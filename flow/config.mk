@@ -105,6 +105,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(VSD_ROOT)/flow/final_pre.tcl
 
 # ECO
-# The ECO's routing round has not converged on this block (runs/r10_fanout_bound.rst), so the
-# stage keeps to its threshold-voltage swaps.
+# The stage keeps to its threshold-voltage swaps. With VSD_ECO_ROUTE = 1 it also mends clock
+# slew, repairs slew, setup and hold in both modes and routes the changed nets again, and with
+# VSD_ECO_PORT_SKEW = 1 it first moves late port registers up their clock branches. Neither
+# routing round converged within a session on this block (runs/r17_eco_routing.rst).
 export VSD_ECO_ROUTE = 0
+export VSD_ECO_PORT_SKEW = 0
+export VSD_SHIFT_SDC = $(VSD_ROOT)/constraints/vsd_shift.sdc

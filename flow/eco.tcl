@@ -186,18 +186,14 @@ dict for {name entry} $swaps {
 }
 set swapped [timing_figures]
 puts "ECO: after the swaps: $swapped"
-set clean [expr {[dict get $swapped slew] == 0 && [dict get $swapped capacitance] == 0
-  && [dict get $swapped fanout] == 0 && [dict get $swapped "hold endpoints"] == 0
-  && [dict get $swapped "setup endpoints"] == 0}]
-# VSD_ECO_ROUTE = 0 keeps the stage to the swaps, for a block whose routing round has not
-# converged; what the swaps leave is then reported and stays open.
+# VSD_ECO_ROUTE = 0 keeps the stage to the swaps, and what they leave is reported and stays open.
 set route_round [expr {![info exists ::env(VSD_ECO_ROUTE)] || $::env(VSD_ECO_ROUTE)}]
-if { $clean || !$route_round } {
+if { !$route_round } {
   write_db $::env(RESULTS_DIR)/5_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
   set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
   set summary [list "ECO: [dict size $swaps] threshold-voltage swaps, no cell added or moved, no net routed again" \
-    "ECO: [expr {$clean ? {nothing left to repair} : {left open, since VSD_ECO_ROUTE is 0}}]" \
+    "ECO: the rest is left open, since VSD_ECO_ROUTE is 0" \
     [format "ECO: %-18s %10s %10s" figure before after]]
   foreach key [dict keys $before] {
     lappend summary [format "ECO: %-18s %10s %10s" $key [dict get $before $key] [dict get $swapped $key]]
@@ -247,12 +243,75 @@ set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 global_route -start_incremental
 
+# Clock tree edits
+# The port budgets count from the mean register arrival, which the edits move, so the
+# constraints are read again after them.
+# VSD_ECO_PORT_SKEW = 0 leaves the port registers where the tree put them.
+source [file join [file dirname [info script]] eco_clock.tcl]
+set clock_moves 0
+if { ![info exists ::env(VSD_ECO_PORT_SKEW)] || $::env(VSD_ECO_PORT_SKEW) } {
+  set clock_moves [eco_port_skew clk {scan_en scan_mode} 38 24 10 50]
+  source $::env(VSD_FUNC_SDC)
+}
+set clock_fixes [eco_clock_slew 55]
+
 # The untouched nets are timed on their real wires now, so slew and load keep half the flow's
 # margins, and hold keeps 3 ps only for the wires of the cells that this round adds.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing_helper -hold -hold_margin 3
+
+# Hold in the shift mode
+# The register-port crossings are timed for hold only in the shift mode, where both clocks run
+# the chains, and this session holds the functional constraints. A session of its own lists the
+# shift-mode endpoints within the margin, and each gets a hold cell at its pin.
+set shift_buffers 0
+set shift_odb $::env(OBJECTS_DIR)/5_4_eco_shift.odb
+set shift_ends $::env(OBJECTS_DIR)/5_4_eco_shift.txt
+for {set round 0} {$round < 3} {incr round} {
+  write_db $shift_odb
+  set ::env(VSD_ECO_SHIFT_ODB) $shift_odb
+  set ::env(VSD_ECO_SHIFT_ENDS) $shift_ends
+  set ::env(VSD_ECO_SHIFT_MARGIN) 3
+  exec openroad -no_init -no_splash -threads [ord::thread_count] -exit \
+    [file join [file dirname [info script]] eco_shift.tcl] >@ stdout 2>@ stderr
+  set input [open $shift_ends r]
+  set lines [split [string trim [read $input]] "\n"]
+  close $input
+  if { ![llength $lines] } {
+    break
+  }
+  set added 0
+  foreach line $lines {
+    lassign $line name slack
+    if { [string first / $name] < 0 } {
+      puts [format "ECO: shift-mode hold %.1f ps at port %s, left as it is" $slack $name]
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if { $pin eq "NULL" || $pin eq "" } {
+      error "eco: shift-mode endpoint $name is not in the design"
+    }
+    # A hold cell costs about 15 ps of setup at SS in the functional mode.
+    set setup [get_property $pin slack_max]
+    if { $setup < 40 } {
+      puts [format "ECO: shift-mode hold %.1f ps at %s, left as it is with %.1f ps of setup" $slack $name $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    puts [format "ECO: shift-mode hold %.1f ps at %s, hold cell eco_shift_hold_%d" $slack $name $shift_buffers]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0] \
+      -net [get_nets -of_objects $pin] -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_shift_hold_$shift_buffers -net_name eco_shift_holdnet_$shift_buffers
+    incr shift_buffers
+    incr added
+  }
+  if { !$added } {
+    break
+  }
+}
+file delete $shift_odb
 set repaired [timing_figures]
 
 # Placement of new and resized cells
@@ -300,9 +359,36 @@ dict for {name state} $cells_before {
   }
 }
 
+# Neighbours of changed cells
+# In r17 the router stopped twice with DRT-1231 on flop pins of untouched nets, a new set
+# each time. Cells within 1 um of a changed cell in its row count as touched, so that their
+# nets are routed again with the new neighbour in place.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set reach [expr {[$block getDbUnitsPerMicron] * 1}]
+set neighbours 0
+foreach name [dict keys $changed] {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high other
+    if { $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach && ![dict exists $changed $other] } {
+      dict set changed $other 1
+      incr neighbours
+    }
+  }
+}
+
 # Wires of touched nets
-# A net is routed again when its pins changed or one of its cells was added, resized or moved.
-# Every other net keeps its wire, which keeps the detailed route short.
+# A net is routed again when its pins changed or one of its cells was added, resized, moved or
+# is a neighbour of such a cell. Every other net keeps its wire, which keeps the detailed route
+# short.
 set pins_after [net_pins $block]
 set new_nets 0
 set destroyed 0
@@ -414,7 +500,8 @@ foreach corner $::env(CORNERS) {
 set after [timing_figures]
 
 set summary [list \
-  "ECO: cells added $added, resized $resized, moved $moved, removed $removed" \
+  "ECO: clock pins moved $clock_moves, clock slew fixes $clock_fixes, shift-mode hold cells $shift_buffers" \
+  "ECO: cells added $added, resized $resized, moved $moved, removed $removed, neighbours $neighbours" \
   "ECO: nets routed [expr {$new_nets + $destroyed + $rerouted + $no_access}] (new $new_nets, touched $destroyed, by global route $rerouted, without access point $no_access)" \
   [format "ECO: %-18s %10s %10s %10s" figure before repaired after]]
 foreach key [dict keys $before] {

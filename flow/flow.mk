@@ -35,7 +35,8 @@ PLACE_INPUTS = $(FLOW_ROOT)/flow/supply_connect.tcl
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl vt_recover.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
 GRT_INPUTS =
 ROUTE_INPUTS =
-ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl)
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_clock.tcl eco_shift.tcl) \
+  $(FLOW_ROOT)/constraints/vsd_shift.sdc
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Stage hashes
@@ -51,7 +52,7 @@ PLACE_HASH := $(call flow_hash,place $(GPL_HASH),$(PLACE_INPUTS))
 CTS_HASH := $(call flow_hash,cts $(PLACE_HASH) $(call config_before,Global route),$(CTS_INPUTS))
 GRT_HASH := $(call flow_hash,grt $(CTS_HASH) $(call config_before,Final report),$(GRT_INPUTS))
 ROUTE_HASH := $(call flow_hash,route $(GRT_HASH),$(ROUTE_INPUTS))
-ECO_HASH := $(call flow_hash,eco $(ROUTE_HASH),$(ECO_INPUTS))
+ECO_HASH := $(call flow_hash,eco $(ROUTE_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(ECO_INPUTS))
 FINAL_HASH := $(call flow_hash,final $(ECO_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
 
 # $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets, $(5) variant
@@ -98,8 +99,8 @@ grt: cts
 route: grt
 	$(call flow_stage,route,$(ROUTE_HASH),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Repair on the extracted wires, threshold-voltage swaps first. A routing round for new and
-# resized cells follows unless VSD_ECO_ROUTE is 0 (flow/config.mk).
+# Repair on the extracted wires, threshold-voltage swaps first, then clock edits, repair and a
+# routing round for new and resized cells unless VSD_ECO_ROUTE is 0 (flow/config.mk).
 eco: route
 	$(call flow_stage,eco,$(ECO_HASH),5_route.odb,FLOW_VARIANT=$(ECO_VARIANT) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

@@ -25,6 +25,8 @@ holds the report lines behind its row.
    r14, "gated RTL, cfg_clk aligned", clock tree, "-78.1 (scan_in into the register port), -35.2 on clk", -1200.5, -30.4, not run, not run, "15,348 (67%)", r13_tree_buffers.rst
    r15, "gated RTL, per-vertex path (branch pos3)", clock tree, "-71.9 (scan_in into the register port), -40.2 on clk", -1068.5, -61.4, not run, not run, "15,252 (66%)", r15_vertex_path.rst
    r16, "gated RTL, release 1.0", "GDS, ECO, whole sign-off (s08, s10)", "+12.9, extracted", 0, "-8.3 at FF (shift mode), extracted", 0, "0 (router), 0 (deck)", "15,242 (66%) at global route", r16_release.rst
+   r17, "gated RTL, release 1.0, ECO with port register moves", "ECO routing round, stopped in its third attempt", "+6.8, estimated after repair", 0, "+3.0, estimated after repair", not run, "10,069 (router, iteration 1)", not recorded, r17_eco_routing.rst
+   r18, "gated RTL, release 1.0, ECO without port register moves", "ECO routing round, stopped in its second attempt", "+12.9 before repair", 0, "+3.0, estimated after repair", not run, "3,761 at 80% of iteration 0 (router)", not recorded, r17_eco_routing.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),

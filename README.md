@@ -58,13 +58,21 @@ passed on a clean clone of commit 9549114 in 17 min 5 s.
 | electrical | Liberty slew limit 0.32 ns | six pins on two repair-buffer nets, worst 0.3751 ns at SS: **open** | s10 |
 | signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s10 |
 
-Open items are listed in `signoff/pending` and in runs/r16_release.rst. The
-scripted ECO stage (`flow/eco.tcl`, part of `make final`) swaps cells to
-their same-footprint SLVT or RVT twins, which keeps every wire: on r16 it
-took setup from -63.4 ps to +12.9 ps at SS in 3.4 minutes. What is left
-needs new buffers, and the ECO's routing round has not converged on this
-block, so the flow keeps it off (`VSD_ECO_ROUTE = 0`). The port skew and the
-clock slew need the gated clock tree built again.
+Open items are listed in `signoff/pending`, runs/r16_release.rst and
+runs/r17_eco_routing.rst. The scripted ECO stage (`flow/eco.tcl`, part of
+`make final`) swaps cells to their same-footprint SLVT or RVT twins, which
+keeps every wire: on r16 it took setup from -63.4 ps to +12.9 ps at SS in
+3.4 minutes. The hold, slew and clock slew items need new cells. The stage
+has them behind `VSD_ECO_ROUTE = 1`: a BUFx12 for each clock net over the
+slew limit, slew and hold repair, and hold cells for the shift mode, which
+the flow's timing had missed because the kit's D-pin hold checks apply only
+while scan enable is low (flow/eco_shift.tcl). With `VSD_ECO_PORT_SKEW = 1`
+it also moves the late port registers up their clock branches, which met the
+port band in the flow's timing. Neither routing round converged within a
+session on this block (r17, r18): the router works over the whole die
+again, at 21 to 23 minutes an iteration and 28 GB, and stopped twice
+with DRT-1231 on untouched flop pins. The release flow therefore keeps both
+off, and rebuilds r16's database.
 
 ## Test command
 
@@ -104,7 +112,7 @@ Icarus Verilog and Python 3.11 (standard library only).
 |---|---|
 | `make place` | the placed database under `build/flow` (`build/` may be a link to a cache folder) |
 | `make final` (from `flow/flow.mk`) | the clock tree, routing, fill, final report and GDS |
-| `make eco` | the ECO stage on the routed database, in flow variant `eco` (threshold-voltage swaps; its routing round is off) |
+| `make eco` | the ECO stage on the routed database, in flow variant `eco` (threshold-voltage swaps; clock, slew and hold repair with a routing round when `VSD_ECO_ROUTE` is 1) |
 | `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`; `make views-copy` puts the LEF and Liberty into `views/` |
 | `make signoff` | everything from a clean checkout, the views, then `signoff run signoff/vsd.toml` and every own script (`make own-checks`); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
