@@ -33,7 +33,9 @@ four-state simulation, gating and SLVT share pass in the release run.
 check_floorplan failed there on two faults of its own (chain tracing too
 shallow for the hold buffers, the synthesized database looked for in the
 wrong variant) and passes on the same database once fixed. CI (`.ci/run`)
-passed on a clean clone of commit 9549114 in 17 min 5 s.
+passed on a clean clone of commit 9549114 in 17 min 5 s, and on a clean
+clone of commit 7ef32eb, which adds the ECO's routing options (off) and
+rebuilds the same database, in 16 min.
 
 | target | limit | measured | run |
 |---|---|---|---|
