@@ -32,5 +32,6 @@ Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
 s02_checks_routed.rst (r07), s03_signoff_r08.rst, the first whole
 ``make signoff`` from a clean checkout (r08), s04_signoff_r09.rst, s05_signoff_r10.rst and s06_signoff_r10_eco.rst (s06 and s07, after the ECO stage).
-The release run's sign-off (s08 to s10) is part of r16_release.rst.
+The release run's sign-off (s08 to s10) is part of r16_release.rst. r17 and r18,
+the ECO stage's routing rounds on r16's database, share r17_eco_routing.rst.
 The power estimate on the placed design is p01_placed_power.rst.

@@ -19,12 +19,12 @@ buffers, up to 18 BUFx8 cells in a row, and a few branches came out late.
 Tracing the clock paths of the late port registers at SS with the final
 SPEF gave::
 
-    branch                              sinks  port registers  late by (ps)  above it
-    _72284_ (u_ref_port, ref_ data)        26              26  93 to 96      3 delay buffers
-    _64099_ (u_in_fifo, in_ data)         128             128  68 to 70      16 delay buffers
-    clk_regs leaves (u_ref_port, u_regs)   27               8  74 to 86      18 delay buffers
-    u_gate_blk leaves (u_blk_buf)          30              14  66 to 68      2 delay buffers
-    _72979_ (u_regs)                        9               1  73            16 delay buffers
+    branch                              sinks  port registers  late by (ps)  delay buffers on its path
+    _72284_ (u_ref_port, ref_ data)        26              26  93 to 96      17
+    _64099_ (u_in_fifo, in_ data)         128             128  68 to 70      16
+    clk_regs leaves (u_ref_port, u_regs)   27               8  74 to 86      18
+    u_gate_blk leaves (u_blk_buf)          30              14  66 to 68      8
+    _72979_ (u_regs)                        9               1  73            17
 
 Each sits below a chain that can be shortened without crossing a clock gate.
 The clock slew is two nets: ``clknet_2_3_0_core_clk_regs``, an upper tree
@@ -77,8 +77,8 @@ The moves met the port band in the flow's timing::
     ECO: clock clk after 10 moves and 3 buffers removed: mean 534.2 ps, port registers -32.1 to +35.9 ps
 
 They cost hold, as expected from launching flops that now clock 55 to 94 ps
-earlier: 218 endpoints short at up to -36.7 ps, and 371 hold buffers to
-mend them, beside 4 slew buffers, 2 clock buffers and 31 shift-mode hold
+earlier: 293 endpoints inside the 3 ps margin, the worst at -36.7 ps, and
+371 hold buffers to mend them, beside 4 slew buffers, 2 clock buffers and 31 shift-mode hold
 cells. Legalizing the new cells moved them by up to 17.2 um (2,100 um in
 all). The routing round did not converge::
 
@@ -89,7 +89,7 @@ all). The routing round did not converge::
 
 Each iteration took 21 to 23 min at 12 threads and 28 GB, since the router
 works over the whole die again. Each stop on DRT-1231 named flop pins of
-untouched nets, a new set each time. At that rate the round would not have
+untouched nets, and other pins after each retry. At that rate the round would not have
 ended within the session, so r17 was stopped and its database was not
 kept.
 
@@ -108,18 +108,27 @@ nets are routed again too. The repair was small::
 
 In all, 3 clock drivers resized, 2 clock buffers, 4 slew buffers, 62 hold
 buffers and 11 shift-mode hold cells, moved by up to 16.1 um (81.5 um in
-all) in legalization. The flow's estimate after repair was +3.0 ps of hold
-in the functional mode. The first detailed route still took 22 min over the
+all) in legalization. Hold repair started from 70 endpoints inside the
+margin, the worst ``u_regs.errors[0]/D`` at -8.3 ps, which the flow's
+functional timing sees because its scan enable is free, and ended at
++3.0 ps with the estimated wires. The first detailed route still took 22 min over the
 whole die, reached 3,761 violations at 80% as r17 had (3,789), and stopped
 on DRT-1231 at the same two pins as r17's first attempt::
 
     [ERROR DRT-1231] Pin u_bitplane.g_entry\[4\].g_group\[6\].g_lane\[0\].slot_data\[14\]$_DFF_P_/D does not have access point
     [ERROR DRT-1231] Pin u_pos_pred.ring\[2\]\[34\]$_DFFE_PP_/SI does not have access point
 
-So the stops do not depend on the cells that the ECO adds. A ``pin_access``
+So the stops do not depend on the cells that the ECO adds. A detailed
+route of r16's ECO database with no change at all (6 threads, the stage's
+router settings) confirmed it: 2,675 violations at 90% of iteration 0, then
+the same two DRT-1231 stops. The same route of r16's routed database from
+before the ECO, without the threshold-voltage swaps (12 threads), stopped
+at the same two pins after the same 2,675 violations, so a second detailed
+route of this layout cannot pass them whatever the ECO does. A ``pin_access``
 run on a database with r17's clock edits and repair, legalized as the stage
-does, found no pin without an access point (``#stdCellPinNoAp = 0``). r18 was stopped in its second
-attempt, since the route would have taken about as long as r16's.
+does, found no pin without an access point (``#stdCellPinNoAp = 0``). r18
+was stopped in its second attempt, since the route would have taken about
+as long as r16's.
 
 =====================================  ===================  ===================  ===================
 figure                                 r16 after the swaps  r17 after repair     r18 after repair
@@ -139,16 +148,19 @@ Outcome
 
 The release flow keeps ``VSD_ECO_ROUTE = 0`` and ``VSD_ECO_PORT_SKEW = 0``.
 With them the stage rebuilt r16's database: ``make final NUM_CORES=3`` with
-the flow files committed with this record gave the same netlist, DEF and database byte for byte, the same
-SPEF past its date line, and a GDS with the same cells and shapes. The hold,
+the flow files committed with this record gave the same netlist, DEF and
+database byte for byte, the same SPEF past its date line, and a GDS with
+the same cells and shapes. The hold,
 slew, clock slew and port skew items stay open in ``signoff/pending``.
 
-The router redoes the whole die in each iteration, which on this block costs
-about as much as r16's first route (31 to 39 min an iteration), however small
-the change. A round that converges in a session will have to route the
-changed nets alone: every untouched net made special with its shapes in a
-scratch copy, the changed nets routed, and their wires spliced back. That
-was not tried.
+On a routed database the router reads every net's guide and works over the
+whole die again, which on this block costs about as much as r16's first
+route (31 to 39 min an iteration), however small the change, and it does not
+get past the two pins above. A round that converges will have to either
+destroy every wire and route from the guides, as r16's first route did
+without a violation in 2 h 15 min, or route the changed nets alone, with
+every untouched net made special with its shapes in a scratch copy and the
+new wires spliced back. Neither was tried.
 
 Not run or not done
 -------------------

@@ -66,15 +66,16 @@ runs/r17_eco_routing.rst. The scripted ECO stage (`flow/eco.tcl`, part of
 keeps every wire: on r16 it took setup from -63.4 ps to +12.9 ps at SS in
 3.4 minutes. The hold, slew and clock slew items need new cells. The stage
 has them behind `VSD_ECO_ROUTE = 1`: a BUFx12 for each clock net over the
-slew limit, slew and hold repair, and hold cells for the shift mode, which
-the flow's timing had missed because the kit's D-pin hold checks apply only
-while scan enable is low (flow/eco_shift.tcl). With `VSD_ECO_PORT_SKEW = 1`
+slew limit, slew and hold repair, and hold cells for the shift mode, whose
+misses the flow's shift-mode timing did not show, because the kit's D-pin
+hold checks apply only while scan enable is low (flow/eco_shift.tcl). With `VSD_ECO_PORT_SKEW = 1`
 it also moves the late port registers up their clock branches, which met the
 port band in the flow's timing. Neither routing round converged within a
 session on this block (r17, r18): the router works over the whole die
 again, at 21 to 23 minutes an iteration and 28 GB, and stopped twice
-with DRT-1231 on untouched flop pins. The release flow therefore keeps both
-off, and rebuilds r16's database.
+with DRT-1231 on untouched flop pins, where a route of the unchanged
+database stops too. The release flow therefore keeps both off, and rebuilds
+r16's database exactly.
 
 ## Test command
 
