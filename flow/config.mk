@@ -105,10 +105,13 @@ export SKIP_ANTENNA_REPAIR = 1
 export PRE_FINAL_REPORT_TCL = $(VSD_ROOT)/flow/final_pre.tcl
 
 # ECO
-# The stage keeps to its threshold-voltage swaps. With VSD_ECO_ROUTE = 1 it also mends clock
-# slew, repairs slew, setup and hold in both modes and routes the changed nets again, and with
-# VSD_ECO_PORT_SKEW = 1 it first moves late port registers up their clock branches. Neither
-# routing round converged within a session on this block (runs/r17_eco_routing.rst).
-export VSD_ECO_ROUTE = 0
-export VSD_ECO_PORT_SKEW = 0
+# The stage swaps threshold-voltage twins. With VSD_ECO_ROUTE = 1 it also mends clock slew,
+# repairs slew, setup and hold in both modes and routes again, and with VSD_ECO_PORT_SKEW = 1 it
+# first moves late port registers up their clock branches. Routing only the changed nets did
+# not converge on this block (r17, r18 in runs/r17_eco_routing.rst), so VSD_ECO_ROUTE_ALL = 1
+# routes every signal net again from its guide, as the routing stage does. Swaps on the new
+# wires end the stage.
+export VSD_ECO_ROUTE = 1
+export VSD_ECO_ROUTE_ALL = 1
+export VSD_ECO_PORT_SKEW = 1
 export VSD_SHIFT_SDC = $(VSD_ROOT)/constraints/vsd_shift.sdc

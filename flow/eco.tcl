@@ -47,143 +47,9 @@ proc timing_figures {} {
 }
 set before [timing_figures]
 
-# Threshold-voltage swaps
-# A driver of a pin over the slew limit moves to its SLVT twin, so do the cells of paths short
-# of setup, and the cell that drives an endpoint short of hold to its RVT twin, a round at a
-# time up the path. Twins share the footprint, so every wire stays as it is. Hold swaps that
-# cost setup are undone. When nothing is left to repair, the stage ends here and nothing is
-# routed again (on r10 the routing round did not converge, runs/r10_fanout_bound.rst).
-proc swap_twin {inst flavour} {
-  set master [[$inst getMaster] getName]
-  if { ![regsub {_ASAP7_75t_(L|SL|R)$} $master "_ASAP7_75t_$flavour" twin] || $twin eq $master } {
-    return ""
-  }
-  set twin_master [[ord::get_db] findMaster $twin]
-  if { $twin_master eq "NULL" } {
-    return ""
-  }
-  $inst swapMaster $twin_master
-  return $master
-}
-proc report_lines {command} {
-  utl::teeStringBegin
-  eval $command
-  return [split [utl::teeStringEnd] "\n"]
-}
-proc pin_driver {iterm} {
-  if { $iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL" } {
-    return ""
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if { [$driver isOutputSignal] } {
-      return [$driver getInst]
-    }
-  }
-  return ""
-}
-proc db_iterm {pin_name} {
-  set pin [get_pins -quiet $pin_name]
-  if { $pin eq "" } {
-    return ""
-  }
-  return [sta::sta_to_db_pin $pin]
-}
-set swaps {}
-foreach line [report_lines {report_check_types -max_slew -violators}] {
-  if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
-    set driver [pin_driver [db_iterm $pin_name]]
-    if { $driver ne "" && ![dict exists $swaps [$driver getName]] } {
-      set old [swap_twin $driver SL]
-      if { $old ne "" } {
-        dict set swaps [$driver getName] [list $old slew]
-      }
-    }
-  }
-}
-
-# Every cell on a path within the setup margin moves to its SLVT twin, the capturing register
-# and the clock gates excepted, a round at a time until no path is left inside the margin. In
-# r16 the extracted wires took 114 endpoints from +0.1 ps at global route to -63.4 ps, on
-# select nets that placement had buffered with BUFx3 chains at 150 to 200 ps of slew.
-set setup_margin 8.0
-for {set round 0} {$round < 6} {incr round} {
-  set cells {}
-  foreach corner $::env(CORNERS) {
-    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -scenes $corner \
-        -group_path_count 5000 -endpoint_path_count 1] {
-      foreach point [lrange [get_property $path_end points] 0 end-1] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if { $iterm ne "" && $iterm ne "NULL" } {
-          dict set cells [[$iterm getInst] getName] 1
-        }
-      }
-    }
-  }
-  set count 0
-  foreach name [dict keys $cells] {
-    set inst [$block findInst $name]
-    if { [string match ICG* [[$inst getMaster] getName]] || [dict exists $swaps $name] } {
-      continue
-    }
-    set old [swap_twin $inst SL]
-    if { $old ne "" } {
-      dict set swaps $name [list $old setup]
-      incr count
-    }
-  }
-  puts "ECO: setup round $round, [dict size $cells] cells on paths within $setup_margin ps, $count to SLVT"
-  if { !$count } {
-    break
-  }
-}
-set setup_floor [tcl::mathfunc::min 0.0 [sta::worst_slack -max]]
-
-for {set round 0} {$round < 4} {incr round} {
-  set ends {}
-  foreach corner $::env(CORNERS) {
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -scenes $corner \
-        -group_path_count 100 -endpoint_path_count 1] {
-      lappend ends [sta::sta_to_db_pin [get_property $path_end endpoint]]
-    }
-  }
-  set ends [lsort -unique $ends]
-  if { ![llength $ends] } {
-    break
-  }
-  foreach end_iterm $ends {
-    # up the path to the first cell that is no register, clock cell or RVT already
-    set driver [pin_driver $end_iterm]
-    for {set step 0} {$step < $round + 1 && $driver ne ""} {incr step} {
-      set master [[$driver getMaster] getName]
-      if { [regexp {^(SDF|DFF|DLL|ICG)} $master] } {
-        set driver ""
-        break
-      }
-      if { [string match *_ASAP7_75t_L $master] && ![dict exists $swaps [$driver getName]] } {
-        break
-      }
-      set driver [pin_driver [$driver findITerm A]]
-    }
-    if { $driver ne "" && [string match *_ASAP7_75t_L [[$driver getMaster] getName]] } {
-      set old [swap_twin $driver R]
-      if { $old ne "" } {
-        dict set swaps [$driver getName] [list $old hold]
-      }
-    }
-  }
-}
-if { [sta::worst_slack -max] < $setup_floor } {
-  dict for {name entry} $swaps {
-    if { [lindex $entry 1] eq "hold" } {
-      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $entry 0]]
-      dict unset swaps $name
-    }
-  }
-  puts "ECO: the hold swaps cost setup and were undone"
-}
-dict for {name entry} $swaps {
-  puts "ECO: [lindex $entry 1] swap $name [lindex $entry 0] to [[[$block findInst $name] getMaster] getName]"
-}
+# Threshold-voltage swaps (flow/eco_swaps.tcl)
+source [file join [file dirname [info script]] eco_swaps.tcl]
+set swaps [vt_swaps]
 set swapped [timing_figures]
 puts "ECO: after the swaps: $swapped"
 # VSD_ECO_ROUTE = 0 keeps the stage to the swaps, and what they leave is reported and stays open.
@@ -425,6 +291,23 @@ set routed [routed_nets $block]
 global_route -end_incremental
 set rerouted [expr {$routed - [routed_nets $block]}]
 
+# Every wire from the guides
+# On this block the detailed router, started on a routed database, routes the whole die again
+# from every guide and stops with DRT-1231 at two flop pins even when nothing was changed
+# (runs/r17_eco_routing.rst). With VSD_ECO_ROUTE_ALL = 1 every signal wire is destroyed and the
+# guides are kept, so that the router starts as in the routing stage, where it found access to
+# every pin.
+set cleared 0
+if { [info exists ::env(VSD_ECO_ROUTE_ALL)] && $::env(VSD_ECO_ROUTE_ALL) } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO: $cleared wires destroyed, every signal net is routed again from its guide"
+}
+
 # Detailed route
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
@@ -436,6 +319,8 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+write_db $::env(OBJECTS_DIR)/5_4_eco_groute.odb
 
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not
 # touched. That net's wire is destroyed too and the route is run again.
@@ -487,26 +372,38 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 # Figures on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco.spef
+# The new wires are extracted in a session of their own (flow/eco_extract.tcl), so that this
+# session's wires stay as the router left them.
+set ::env(VSD_ECO_ODB) $::env(RESULTS_DIR)/5_route.odb
+set ::env(VSD_ECO_SPEF) $::env(OBJECTS_DIR)/5_4_eco.spef
+exec openroad -no_init -no_splash -exit [file join [file dirname [info script]] eco_extract.tcl] \
+  >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(VSD_ECO_SPEF)
 }
 set after [timing_figures]
+
+# Swaps on the routed wires
+# What the new wires leave short of slew, setup or hold is mended by twins of the same
+# footprint, so nothing is routed again.
+set post_swaps [vt_swaps]
+set final [timing_figures]
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 set summary [list \
   "ECO: clock pins moved $clock_moves, clock slew fixes $clock_fixes, shift-mode hold cells $shift_buffers" \
   "ECO: cells added $added, resized $resized, moved $moved, removed $removed, neighbours $neighbours" \
-  "ECO: nets routed [expr {$new_nets + $destroyed + $rerouted + $no_access}] (new $new_nets, touched $destroyed, by global route $rerouted, without access point $no_access)" \
-  [format "ECO: %-18s %10s %10s %10s" figure before repaired after]]
+  "ECO: nets routed [expr {$new_nets + $destroyed + $rerouted + $no_access + $cleared}] (new $new_nets, touched $destroyed, by global route $rerouted, without access point $no_access, all others $cleared)" \
+  "ECO: swaps [dict size $swaps] before the routing round, [dict size $post_swaps] on its wires" \
+  [format "ECO: %-18s %10s %10s %10s %10s" figure before repaired routed swapped]]
 foreach key [dict keys $before] {
-  lappend summary [format "ECO: %-18s %10s %10s %10s" $key [dict get $before $key] \
-    [dict get $repaired $key] [dict get $after $key]]
+  lappend summary [format "ECO: %-18s %10s %10s %10s %10s" $key [dict get $before $key] \
+    [dict get $repaired $key] [dict get $after $key] [dict get $final $key]]
 }
 set status [open /proc/[pid]/status]
 regexp {VmHWM:\s+(\d+)} [read $status] -> peak
