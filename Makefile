@@ -34,9 +34,9 @@ include flow/flow.mk
 early:
 	signoff run $(CONFIG) -j $(CORES) --early $(GPL_ODB) --out build/signoff/early
 
-# hand-off views from the routed block after its ECO
-FINAL_ODB = $(ECO_RESULTS)/6_final.odb
-FINAL_SPEF = $(ECO_RESULTS)/6_final.spef
+# hand-off views from the routed block after its ECO stages
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
+FINAL_SPEF = $(FINAL_RESULTS)/6_final.spef
 VIEWS = build/views
 VIEW_THREADS ?= 4
 

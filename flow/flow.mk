@@ -20,6 +20,9 @@ ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(
 # where the stock final stage runs.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(ECO_VARIANT)
+# The threshold-voltage stage after it, and the final stage, work in a variant of their own.
+FINAL_VARIANT ?= eco_vt
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(FINAL_VARIANT)
 
 # Stage inputs
 # Each stage hashes the flow configuration up to the section of the next stage, so that a
@@ -37,6 +40,7 @@ GRT_INPUTS =
 ROUTE_INPUTS =
 ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_clock.tcl eco_shift.tcl eco_swaps.tcl) \
   $(FLOW_ROOT)/constraints/vsd_shift.sdc
+ECO_VT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_vt.tcl eco_swaps.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Stage hashes
@@ -53,7 +57,8 @@ CTS_HASH := $(call flow_hash,cts $(PLACE_HASH) $(call config_before,Global route
 GRT_HASH := $(call flow_hash,grt $(CTS_HASH) $(call config_before,Final report),$(GRT_INPUTS))
 ROUTE_HASH := $(call flow_hash,route $(GRT_HASH),$(ROUTE_INPUTS))
 ECO_HASH := $(call flow_hash,eco $(ROUTE_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(ECO_INPUTS))
-FINAL_HASH := $(call flow_hash,final $(ECO_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
+ECO_VT_HASH := $(call flow_hash,eco_vt $(ECO_HASH),$(ECO_VT_INPUTS))
+FINAL_HASH := $(call flow_hash,final $(ECO_VT_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
 
 # $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets, $(5) variant
 # when not FLOW_VARIANT (a later FLOW_VARIANT among the targets then passes it to ORFS)
@@ -76,7 +81,7 @@ GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan gpl place cts grt route eco final clean-flow gpl-check floorplan-check
+.PHONY: synth floorplan gpl place cts grt route eco eco-vt final clean-flow gpl-check floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_HASH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -106,9 +111,16 @@ eco: route
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  VSD_ECO_ODB=$(FLOW_RESULTS)/5_route.odb VSD_ECO_SPEF=$(FLOW_WORK)/objects/asap7/vsd/$(ECO_VARIANT)/5_4_eco_routed.spef,$(ECO_VARIANT))
 
-final: eco
-	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc \
-	  do-6_final.sdc do-6_report do-gds,$(ECO_VARIANT))
+# Threshold-voltage rules and the last hold misses by same-footprint swaps on the ECO's routed
+# database (flow/eco_vt.tcl), so nothing is routed again
+eco-vt: eco
+	$(call flow_stage,eco_vt,$(ECO_VT_HASH),5_route.odb,FLOW_VARIANT=$(FINAL_VARIANT) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
+	  VSD_ECO_ODB=$(ECO_RESULTS)/5_route.odb VSD_ECO_SPEF=$(FLOW_WORK)/objects/asap7/vsd/$(ECO_VARIANT)/5_4_eco.spef,$(FINAL_VARIANT))
+
+final: eco-vt
+	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,FLOW_VARIANT=$(FINAL_VARIANT) do-6_1_fill do-6_1_fill.sdc \
+	  do-6_final.sdc do-6_report do-gds,$(FINAL_VARIANT))
 
 gpl-check: gpl
 	VSD_ODB=$(GPL_ODB) VSD_SDC=$(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_OPENROAD) $(FLOW_ROOT)/scripts/check_gpl.tcl

@@ -3,11 +3,11 @@ include = "signoff/vsd.limits.toml"
 design = "design.json"
 patience = 4
 
-# The layout is the ECO's, the netlist that of synthesis. -D results=... and -D eco=... point a
+# The layout is that of the ECO stages, the netlist that of synthesis. -D results=... and -D eco=... point a
 # working run at other flow variants.
 [vars]
 results = "build/flow/results/asap7/vsd/base"
-eco = "build/flow/results/asap7/vsd/eco"
+eco = "build/flow/results/asap7/vsd/eco_vt"
 
 [files]
 synth = "$results/1_2_yosys.v"
