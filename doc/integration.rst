@@ -9,11 +9,11 @@ supply domain and two clocks. The ports, stream format and registers are
 specified in the interface document.
 
 Figures below name the run that gave them. Layout, sign-off and power
-figures come from run r16, the release 1.0 build, and its sign-off runs s08
-and s10, whose database the views in ``views/`` were written from, unless a
-table says otherwise. The block is not signed off: hold at FF, six slews,
-the port skew, the clock slew and the position-only power ratio are open
-(``signoff/pending``).
+figures come from run r19 (r16's routed block after the ECO's routing round
+and the threshold-voltage stage) and its sign-off run s12, whose database
+the views in ``views/`` were written from, unless a table says otherwise.
+Release 1.0 (tag ``v1.0``) holds r16's views. The block is not signed off:
+six slews and the position-only power ratio are open (``signoff/pending``).
 
 Hand-off
 --------
@@ -98,8 +98,8 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
-The views in ``views/`` come from the final r16 database (``6_final.odb``
-after the ECO stage, with the flow's SPEF). On it, ``write_timing_model``'s
+The views in ``views/`` come from the final r19 database (``6_final.odb``
+after the ECO and threshold-voltage stages, with the flow's SPEF). On it, ``write_timing_model``'s
 setup and hold arcs equalled nominal flat timing of every port to 0.01 ps,
 and its clock-to-output arcs were 0.1 to 1.7 ps early. The table gives what setting the arcs from flat timing
 changed, and how the result compares.
@@ -109,15 +109,15 @@ Corner  OCV on setup  OCV on hold   Earliest clock to    Arcs compared   Worst
         arcs, ps      arcs, ps      output before the    in a top level  difference,
                                     latest, ps                           ps
 ======  ============  ============  ===================  ==============  ==============
-SS      22.5 to 46.5  23.5 to 46.5  18.1 to 215.3        80              0.00
-TT      15.9 to 33.6  16.5 to 33.0  12.5 to 159.4        80              0.00
-FF      12.3 to 26.4  12.7 to 25.4  9.5 to 126.7         80              0.00
+SS      22.5 to 43.7  23.6 to 44.0  18.0 to 208.5        80              0.00
+TT      15.9 to 31.5  16.6 to 31.2  12.5 to 149.9        80              0.00
+FF      12.3 to 25.0  12.7 to 23.9  9.5 to 114.5         80              0.00
 ======  ============  ============  ===================  ==============  ==============
 
 The input arcs agree by construction, so for them the comparison shows
 that the files are written and read as intended, with no derate of the top
 level applied to a check. The copy with the clock to output of
-``out_data[0]`` made 10% slower failed by 67.8 ps at SS (r16).
+``out_data[0]`` made 10% slower failed by 68.1 ps at SS (r19).
 
 Pins
 ----
@@ -173,7 +173,7 @@ LEF, so an M8 wire across the block must run between them.
 
 Static IR drop is held to 3% per rail at SS, that is 18.9 mV, for the
 block and the top level together. The block's own drop, with the supply fed
-at its M9 pins, was 1.67% (10.5 mV) in s10, with each two-port macro
+at its M9 pins, was 1.67% (10.5 mV) in s12, with each two-port macro
 counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.33% (8.4 mV)
 for the top level's grid up to the straps.
 
@@ -181,16 +181,15 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.1 GHz and ``cfg_clk`` at 200 MHz, asynchronous to it. The
-block builds its own clock trees from the two pins. In r16 the registers of
-``clk`` were reached 500 ps after the pin at SS and 290 ps at FF on average,
-and those of ``cfg_clk`` 431 ps and 233 ps (s10). Port budgets count from the mean arrival of the clock
+block builds its own clock trees from the two pins. In r19 the registers of
+``clk`` were reached 499 ps after the pin at SS and 290 ps at FF on average,
+and those of ``cfg_clk`` 431 ps and 233 ps (s12). Port budgets count from the mean arrival of the clock
 at the block's port registers, and the resolved SDC names the register
-nearest that mean as the reference pin. Note that some port registers of
-the input and reference streams are clocked up to 95 ps after that mean at
-SS (s10), against the specification's 5% of the period. The Liberty views
-carry their real arrival, so a top level that times against the views sees
-their setup and hold as they are. The item is open, with the ECO that moves
-them described in runs/r17_eco_routing.rst.
+nearest that mean as the reference pin. Every port register is clocked
+within 38.0 ps of that mean at SS (s12), inside the specification's 5% of
+the period, after the ECO moved five late branches up their own delay
+chains (runs/r19_full_reroute.rst). The Liberty views carry each register's
+real arrival.
 
 ===========================================  ==========  ===========  =============================
 Ports                                        Direction   Clock        Budget outside the block, ps
@@ -263,7 +262,7 @@ Scan
 ----
 
 Full scan puts every flop on one of 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, with lockup latches where a chain changes clock. In r16
+``scan_out[15:0]``, with lockup latches where a chain changes clock. In r19
 that is 16,538 flops on chains of 1,033 and 1,034, with 4 lockup latches,
 and the shift simulation passes on every chain. The chains are stitched by
 location and clock gate, and the final netlist gives their order.
@@ -283,19 +282,19 @@ Power
 -----
 
 The figures are standard-cell power at SS with TT beside, read by
-``scripts/power_ratio.sh`` on the final r16 database with the flow's
+``scripts/power_ratio.sh`` on the final r19 database with the flow's
 extracted parasitics, and with each workload's activity from its gate-level
 bench run on the final netlist over the traffic window (the quiet stretch
-for idle). They come from the release run's ``make signoff`` (r16, commit
-9a85d01 for the flow and scripts).
+for idle). They come from ``make own-checks`` on r19 after its
+threshold-voltage stage (flow of commit 0cc1a8b, scripts as in release 1.0).
 
 =================  ==========  ===============  ==========  ==============  ==============
 Workload           SS, mW      SS leakage, mW   TT, mW      Share of full   Share of full
                                                             load at SS      load at TT
 =================  ==========  ===============  ==========  ==============  ==============
-full load          17.86       0.68             21.46       100%            100%
-position-only      8.65        0.75             9.91        48.5%           46.2%
-idle               2.15        0.80             1.77        12.1%           8.3%
+full load          17.99       0.68             21.62       100%            100%
+position-only      8.73        0.76             10.00       48.6%           46.3%
+idle               2.15        0.81             1.76        12.0%           8.2%
 =================  ==========  ===============  ==========  ==============  ==============
 
 The SS figures include the leakage beside them. TT leakage was not
@@ -311,8 +310,8 @@ two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
 on each rail at 0.63 V. These are estimates, because the kit's SRAM views
 are typical only and carry no power of their own for SS. A block at full
 load is therefore about 18 + 32 = 50 mW at SS, and six copies about
-300 mW. Sign-off's own power check of r16, which its IR-drop analysis
-uses, read 77.30 mW with the macros counted as above (s08). It is measured
+300 mW. Sign-off's own power check of r19, which its IR-drop analysis
+uses, read 77.40 mW with the macros counted as above (s12). It is measured
 over the bench run by sign-off's own method and is not reconciled with the
 table.
 

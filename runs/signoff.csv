@@ -3,16 +3,16 @@ vsd,bench_input_words_per_beat,3.2306
 vsd,bench_vertices_per_cycle,1.0159
 vsd,bench_wide_words_per_lane_cycle,0.9924
 vsd,bench_words_per_lane_cycle,0.9921
-vsd,cell_area_um2,10615.3
+vsd,cell_area_um2,10644.8
 vsd,core_area_um2,22977.1
 vsd,die_area_um2,24389.6
 vsd,excepted_endpoints,286
 vsd,exceptions,13
-vsd,hold_slack_ns,-0.008254
+vsd,hold_slack_ns,0.000281
 vsd,max_delays_ns,5.909
 vsd,period_ns,0.909
-vsd,power_mw,77.2983
-vsd,setup_slack_ns,0.012889
+vsd,power_mw,77.3978
+vsd,setup_slack_ns,0.008658
 vsd,synth_cells,49572
 vsd,timed_endpoints,69418
-vsd,wire_length_um,522358
+vsd,wire_length_um,527165

@@ -9,73 +9,62 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout (r16)](runs/img/r16_route.png)
+![routed layout (r19)](runs/img/r19_route.png)
 
-Release 1.0 is the tag `v1.0`. Its design files are those of commit
-9549114, from which the sign-off run s10 ran, and later commits change only
-records and documents. r16 built the block from a clean clone with an empty build folder by
-`make signoff NUM_CORES=12 CORES=12`, in two passes in that checkout. The
-first ran from synthesis through detailed routing (2 h 15 min, no
-violation) and stopped in the views, whose GDS stream lacked the RVT cells.
-With that fixed and the ECO stage's setup swaps added, the second pass reused
-every stage through routing by its hash and ran the ECO stage, the final
-report, the views, the sign-off command (s08) and the own checks. s10 is
-`signoff run --record` on that database after the views were committed and
-sign-off's functional mode had bounded the scan inputs into the register
-port by their own clock's period.
+The current database is r19: release 1.0's routed block (r16) after the
+ECO stage's routing round and the threshold-voltage stage. Its figures come
+from the sign-off run s12 and `make own-checks` on that database, built with
+the flow of commit 0cc1a8b and the design files of release 1.0 (commit
+9549114). The views in `views/` are r19's (commit 366dbe5). r19 ran in a
+working checkout that reused r16's stages through detailed routing by their
+hashes, with `make eco NUM_CORES=12`, `make final`, `make views` and
+`make own-checks`. A `make signoff` from a clean checkout of this flow has
+not been run, and would take about 2 h 15 min of routing and 2 h 10 min of
+ECO at 12 threads.
 
-The design is **not signed off**. s10 gives SIGNOFF OPEN: every check of the
-sign-off command passes or is N/A except slack (hold at FF), electrical (six
-slews) and clocks (port skew and clock slew), all of which stand in
-`signoff/pending` with their causes. Of the project's own checks, the
-position-only power ratio misses after three recorded attempts. Scan shift,
-four-state simulation, gating and SLVT share pass in the release run.
-check_floorplan failed there on two faults of its own (chain tracing too
-shallow for the hold buffers, the synthesized database looked for in the
-wrong variant) and passes on the same database once fixed. CI (`.ci/run`)
-passed on a clean clone of commit 9549114 in 17 min 5 s, and on a clean
-clone of commit 7ef32eb, which adds the ECO's routing options (off) and
-rebuilds the same database, in 16 min.
+The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
+branches, gives each clock net over the slew limit a BUFx12, repairs slew,
+setup and hold in both modes (371 hold buffers and 32 shift-mode hold cells
+on r19), and then routes every signal net again from its global-route guide.
+Routing only the changed nets stopped on DRT-1231 at untouched pins in r17
+and r18, while this round routed with no violation in 1 h 55 min. The
+threshold-voltage stage (`flow/eco_vt.tcl`) then works by same-footprint
+swaps only: it keeps clock cells and always-clocked registers off SLVT and
+mends hold within 2 ps. Release 1.0 (tag `v1.0`, design commit 9549114,
+sign-off s10) holds r16's views and figures, in runs/r16_release.rst.
+
+The design is **not signed off**. s12 gives SIGNOFF OPEN: every check of the
+sign-off command passes or is N/A except electrical, where six pins on two
+placement repair-buffer nets exceed the slew limit. Of the project's own
+checks, the position-only power ratio misses after three recorded attempts.
+Both stand in `signoff/pending`. Scan shift, four-state simulation,
+floorplan, gating, SLVT share and the idle ratio pass. CI (`.ci/run`)
+passed on a clean clone of commit 7ef32eb in 16 min.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | setup +12.9 ps at SS, +163.4 ps at TT, +238.0 ps at FF, extracted, both modes | s10 |
-| hold, SS and FF | no violation | -1.6 ps at FF in the functional mode (5 endpoints), -8.3 ps at FF in the shift mode (11 endpoints, register-port crossings): **open** | s08, s10 |
-| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s10 |
-| full-load throughput | at least 0.95 words per lane cycle | 0.9921 | bench `test=full_load`, s10 |
-| wide block | at least 0.95 words per lane cycle | 0.9924 | bench `test=wide`, s10 |
-| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s10 |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s10 |
-| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; this RTL fills 55.7% of it, 66.3% after the tree and repair | r16, s10 |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r16 |
-| cells | about 50,000 placed | 49,572 synthesized, 58,738 placed with tree, repair and hold cells | s10 |
-| scan | full scan on 16 chains | 16 chains of 1,033 and 1,034 flops, 4 lockup latches; shift simulation passes on every chain | r16 |
-| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 92.1 ps on 20 pins; port skew 94.5 ps at SS: **open** | s10 |
-| clock gating | at least 90% of flops gated | 99.1% | r16 |
-| SLVT share | at most 32% of cells | 2.5% (1,481 cells) | r16 |
-| idle power | within 15% of full load | 12.1% at SS (TT 8.3%), routed | r16 |
-| position-only power | within 35% of full load | 48.5% at SS (TT 46.2%), routed; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r16, r15 |
-| static IR drop | within 3% per rail | 1.67% (10.5 mV) at SS | s10 |
-| routing, DRC, LVS | clean | router 0 violations; routing, DRC and LVS pass | r16, s10 |
-| electrical | Liberty slew limit 0.32 ns | six pins on two repair-buffer nets, worst 0.3751 ns at SS: **open** | s10 |
-| signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s10 |
+| core clock | 1.1 GHz (909 ps) at SS | setup +8.7 ps at SS, +172.6 ps at TT, +248.6 ps at FF, extracted, both modes | s12 |
+| hold, SS and FF | no violation | +0.3 ps at FF, +8.3 ps at TT, +21.0 ps at SS, both modes | s12 |
+| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s12 |
+| full-load throughput | at least 0.95 words per lane cycle | 0.9921 | bench `test=full_load`, s12 |
+| wide block | at least 0.95 words per lane cycle | 0.9924 | bench `test=wide`, s12 |
+| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s12 |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s12 |
+| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; this RTL fills 55.7% of it, 66.5% after the tree, repair and the ECO | r19, s12 |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r19 |
+| cells | about 50,000 placed | 49,572 synthesized, 59,144 placed with tree, repair, hold and ECO cells | s12 |
+| scan | full scan on 16 chains | 16 chains of 1,033 and 1,034 flops, 4 lockup latches; shift simulation passes on every chain | r19 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 47.9 ps; port skew 38.0 ps at SS (limit 45.5 ps) | s12 |
+| clock gating | at least 90% of flops gated | 99.1% | r19 |
+| SLVT share | at most 32% of cells | 2.6% (1,553 cells), none on the clock | r19 |
+| idle power | within 15% of full load | 12.0% at SS (TT 8.2%), routed | r19 |
+| position-only power | within 35% of full load | 48.6% at SS (TT 46.3%), routed; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r19, r15 |
+| static IR drop | within 3% per rail | 1.67% (10.5 mV) at SS | s12 |
+| routing, DRC, LVS | clean | router 0 violations; routing, DRC and LVS pass | r19, s12 |
+| electrical | Liberty slew limit 0.32 ns | six pins on two repair-buffer nets, worst 0.3664 ns at SS: **open** | s12 |
+| signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s12 |
 
-Open items are listed in `signoff/pending`, runs/r16_release.rst and
-runs/r17_eco_routing.rst. The scripted ECO stage (`flow/eco.tcl`, part of
-`make final`) swaps cells to their same-footprint SLVT or RVT twins, which
-keeps every wire: on r16 it took setup from -63.4 ps to +12.9 ps at SS in
-3.4 minutes. The hold, slew and clock slew items need new cells. The stage
-has them behind `VSD_ECO_ROUTE = 1`: a BUFx12 for each clock net over the
-slew limit, slew and hold repair, and hold cells for the shift mode, whose
-misses the flow's shift-mode timing did not show, because the kit's D-pin
-hold checks apply only while scan enable is low (flow/eco_shift.tcl). With `VSD_ECO_PORT_SKEW = 1`
-it also moves the late port registers up their clock branches, which met the
-port band in the flow's timing. Neither routing round converged within a
-session on this block (r17, r18): the router works over the whole die
-again, at 21 to 23 minutes an iteration and 28 GB, and stopped twice
-with DRT-1231 on untouched flop pins, where a route of the unchanged
-database stops too. The release flow therefore keeps both off, and rebuilds
-r16's database exactly.
+Open items are listed in `signoff/pending` and runs/r19_full_reroute.rst.
 
 ## Test command
 
@@ -115,7 +104,8 @@ Icarus Verilog and Python 3.11 (standard library only).
 |---|---|
 | `make place` | the placed database under `build/flow` (`build/` may be a link to a cache folder) |
 | `make final` (from `flow/flow.mk`) | the clock tree, routing, fill, final report and GDS |
-| `make eco` | the ECO stage on the routed database, in flow variant `eco` (threshold-voltage swaps; clock, slew and hold repair with a routing round when `VSD_ECO_ROUTE` is 1) |
+| `make eco` | the ECO stage on the routed database, in flow variant `eco`: threshold-voltage swaps, and with `VSD_ECO_ROUTE` at 1 (as set) clock, slew and hold repair and a routing round of every net |
+| `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt`, where `make final` then runs |
 | `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`; `make views-copy` puts the LEF and Liberty into `views/` |
 | `make signoff` | everything from a clean checkout, the views, then `signoff run signoff/vsd.toml` and every own script (`make own-checks`); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
