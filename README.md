@@ -65,6 +65,10 @@ passed on a clean clone of commit 7ef32eb in 16 min.
 | signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s12 |
 
 Open items are listed in `signoff/pending` and runs/r19_full_reroute.rst.
+The mutant check passes its bars (29 of 30 and 18 of 20 caught), but three
+mutants survive, each an extra clock pulse or macro read that changes no
+port in any cycle of any run, so the port-only bench has no test that
+catches them. tb/README.rst lists them with that evidence.
 
 ## Test command
 
