@@ -39,7 +39,8 @@ placement repair-buffer nets exceed the slew limit. Of the project's own
 checks, the position-only power ratio misses after three recorded attempts.
 Both stand in `signoff/pending`. Scan shift, four-state simulation,
 floorplan, gating, SLVT share and the idle ratio pass. CI (`.ci/run`)
-passed on a clean clone of commit 7ef32eb in 16 min.
+passed on a clean clone of commit 410cac2 in 17 min 38 s. Later commits
+change only the README and the bench's README.
 
 | target | limit | measured | run |
 |---|---|---|---|
