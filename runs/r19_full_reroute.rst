@@ -210,7 +210,19 @@ Not run or not done
 -------------------
 
 * The two slew nets were not split: it needs another routing round
-  (pending row).
+  (pending row). A session on the s12 database with its SPEF, trying
+  larger SLVT drivers in place of the present ones, showed that sizing
+  cannot mend them, because the wire dominates::
+
+      Net net9067  Wire capacitance: 34.823  Number of loads: 14
+      Net net8561  Wire capacitance: 40.353  Number of loads: 11
+      driver      BUFx6f  BUFx12  BUFx24   (worst slew at a load, ps, SS)
+      place9068   357.9   340.4   336.5
+      place8562   349.9   328.8   321.2
+
+  ``repair_design`` in the ECO timed them with wire-load models (EST-0027),
+  not with the extracted wires, which is why it left them. Each net needs a
+  buffer placed near its far loads.
 * The ECO stage's own swap rule still lets an always-clocked register or a
   clock buffer reach SLVT; eco-vt corrects it afterwards.
 * r15's RTL (branch pos3) was not routed, so the position-only ratio stays
