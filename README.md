@@ -40,7 +40,7 @@ checks, the position-only power ratio misses after three recorded attempts.
 Both stand in `signoff/pending`. Scan shift, four-state simulation,
 floorplan, gating, SLVT share and the idle ratio pass. CI (`.ci/run`)
 passed on a clean clone of commit 410cac2 in 17 min 38 s. Later commits
-change only the README and the bench's README.
+change only documents, run records and the text of a pending row.
 
 | target | limit | measured | run |
 |---|---|---|---|
