@@ -39,8 +39,8 @@ placement repair-buffer nets exceed the slew limit. Of the project's own
 checks, the position-only power ratio misses after three recorded attempts.
 Both stand in `signoff/pending`. Scan shift, four-state simulation,
 floorplan, gating, SLVT share and the idle ratio pass. CI (`.ci/run`)
-passed on a clean clone of commit 410cac2 in 17 min 38 s. Later commits
-change only documents, run records and the text of a pending row.
+passed on a clean clone of commit d1f8b6b in 18 min 24 s. Later commits
+change only the README.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -108,7 +108,7 @@ Icarus Verilog and Python 3.11 (standard library only).
 | command | result |
 |---|---|
 | `make place` | the placed database under `build/flow` (`build/` may be a link to a cache folder) |
-| `make final` (from `flow/flow.mk`) | the clock tree, routing, fill, final report and GDS |
+| `make final` (from `flow/flow.mk`) | the clock tree, routing, both ECO stages, fill, final report and GDS |
 | `make eco` | the ECO stage on the routed database, in flow variant `eco`: threshold-voltage swaps, and with `VSD_ECO_ROUTE` at 1 (as set) clock, slew and hold repair and a routing round of every net |
 | `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt`, where `make final` then runs |
 | `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`; `make views-copy` puts the LEF and Liberty into `views/` |
