@@ -121,6 +121,12 @@ if { ![info exists ::env(VSD_ECO_PORT_SKEW)] || $::env(VSD_ECO_PORT_SKEW) } {
 }
 set clock_fixes [eco_clock_slew 55]
 
+# Slew misses on the extracted wires are split by a buffer at the midpoint toward their far loads
+# (flow/eco_slew.tcl), ahead of repair_design, which times the nets that it buffers on its own
+# estimate of the wires.
+source [file join [file dirname [info script]] eco_slew.tcl]
+set slew_splits [eco_slew_split 0.1 BUFx6f_ASAP7_75t_L]
+
 # The untouched nets are timed on their real wires now, so slew and load keep half the flow's
 # margins, and hold keeps 3 ps only for the wires of the cells that this round adds.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -396,7 +402,7 @@ write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 set summary [list \
-  "ECO: clock pins moved $clock_moves, clock slew fixes $clock_fixes, shift-mode hold cells $shift_buffers" \
+  "ECO: clock pins moved $clock_moves, clock slew fixes $clock_fixes, slew splits $slew_splits, shift-mode hold cells $shift_buffers" \
   "ECO: cells added $added, resized $resized, moved $moved, removed $removed, neighbours $neighbours" \
   "ECO: nets routed [expr {$new_nets + $destroyed + $rerouted + $no_access + $cleared}] (new $new_nets, touched $destroyed, by global route $rerouted, without access point $no_access, all others $cleared)" \
   "ECO: swaps [dict size $swaps] before the routing round, [dict size $post_swaps] on its wires" \

@@ -1,7 +1,7 @@
 # Threshold-voltage swaps of the ECO stage, sourced by flow/eco.tcl before its routing round
-# and by flow/eco_post.tcl on the routed wires after it
+# and on the routed wires after it, and by flow/eco_vt.tcl
 
-# A driver of a pin over the slew limit moves to its SLVT twin, so do the cells of paths short
+# A driver of a pin over the slew limit moves to its SLVT twin where slvt_allowed lets it, so do the cells of paths short
 # of setup, and the cell that drives an endpoint short of hold to its RVT twin, a round at a
 # time up the path. Twins share the footprint, so every wire stays as it is. Hold swaps that
 # cost setup are undone. When nothing is left to repair, the stage ends here and nothing is
@@ -41,13 +41,46 @@ proc db_iterm {pin_name} {
   }
   return [sta::sta_to_db_pin $pin]
 }
+# Whether a cell may stand on SLVT: no clock gate, no driver of a clock net, and a register only
+# behind a clock gate (the same trace as scripts/check_vt.tcl: up the clock pin through buffers
+# and inverters)
+proc slvt_allowed {inst} {
+  set master [[$inst getMaster] getName]
+  if { [string match ICG* $master] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
+      return 0
+    }
+  }
+  if { ![regexp {^(SDF|DFF|DLL)} $master] } {
+    return 1
+  }
+  set iterm [$inst findITerm CLK]
+  for {set step 0} {$step < 64} {incr step} {
+    set driver [pin_driver $iterm]
+    if { $driver eq "" } {
+      return 0
+    }
+    if { [string match ICG* [[$driver getMaster] getName]] } {
+      return 1
+    }
+    set iterm [$driver findITerm A]
+    if { $iterm eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc vt_swaps {} {
   set block [ord::get_db_block]
   set swaps {}
   foreach line [report_lines {report_check_types -max_slew -violators}] {
     if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name] } {
       set driver [pin_driver [db_iterm $pin_name]]
-      if { $driver ne "" && ![dict exists $swaps [$driver getName]] } {
+      if { $driver ne "" && ![dict exists $swaps [$driver getName]] && [slvt_allowed $driver] } {
         set old [swap_twin $driver SL]
         if { $old ne "" } {
           dict set swaps [$driver getName] [list $old slew]
@@ -57,7 +90,7 @@ proc vt_swaps {} {
   }
 
   # Every cell on a path within the setup margin moves to its SLVT twin, the capturing register
-  # and the clock gates excepted, a round at a time until no path is left inside the margin. In
+  # and the cells that slvt_allowed refuses excepted, a round at a time until no path is left inside the margin. In
   # r16 the extracted wires took 114 endpoints from +0.1 ps at global route to -63.4 ps, on
   # select nets that placement had buffered with BUFx3 chains at 150 to 200 ps of slew.
   set setup_margin 8.0
@@ -77,7 +110,7 @@ proc vt_swaps {} {
     set count 0
     foreach name [dict keys $cells] {
       set inst [$block findInst $name]
-      if { [string match ICG* [[$inst getMaster] getName]] || [dict exists $swaps $name] } {
+      if { [dict exists $swaps $name] || ![slvt_allowed $inst] } {
         continue
       }
       set old [swap_twin $inst SL]

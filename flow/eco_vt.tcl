@@ -4,6 +4,8 @@
 # 1. Clock gates, clock buffers and registers that no clock gate stops go back from SLVT to LVT,
 #    since their leakage counts in the idle figure (plan, power targets). On r19 a setup swap of
 #    the ECO stage on its routed wires took the always-clocked u_regs.tab_desc_a[0] to SLVT.
+#    The ECO's swaps now follow the same rule (slvt_allowed in flow/eco_swaps.tcl), so this step
+#    finds nothing unless a database from before that change is read.
 # 2. Paths that step 1 leaves short of setup get SLVT on their other cells.
 # 3. A hold endpoint within the margin whose launching register drives it with no cell between,
 #    which the ECO's hold swaps leave alone, gets that register's RVT twin where the register's
@@ -47,39 +49,6 @@ proc figures {} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   return [list setup [worst max] hold [worst min] \
     "setup endpoints" [sta::endpoint_violation_count max] "hold endpoints" [sta::endpoint_violation_count min]]
-}
-
-# Whether a cell may stand on SLVT: no clock gate, no driver of a clock net, and a register only
-# behind a clock gate (the same trace as scripts/check_vt.tcl: up the clock pin through buffers
-# and inverters)
-proc slvt_allowed {inst} {
-  set master [[$inst getMaster] getName]
-  if { [string match ICG* $master] } {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
-      return 0
-    }
-  }
-  if { ![regexp {^(SDF|DFF|DLL)} $master] } {
-    return 1
-  }
-  set iterm [$inst findITerm CLK]
-  for {set step 0} {$step < 64} {incr step} {
-    set driver [pin_driver $iterm]
-    if { $driver eq "" } {
-      return 0
-    }
-    if { [string match ICG* [[$driver getMaster] getName]] } {
-      return 1
-    }
-    set iterm [$driver findITerm A]
-    if { $iterm eq "NULL" } {
-      return 0
-    }
-  }
-  return 0
 }
 
 set before [figures]

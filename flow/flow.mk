@@ -38,7 +38,7 @@ PLACE_INPUTS = $(FLOW_ROOT)/flow/supply_connect.tcl
 CTS_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,cts_pre.tcl cts_post.tcl vt_recover.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
 GRT_INPUTS =
 ROUTE_INPUTS =
-ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_clock.tcl eco_shift.tcl eco_swaps.tcl) \
+ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_clock.tcl eco_shift.tcl eco_slew.tcl eco_swaps.tcl) \
   $(FLOW_ROOT)/constraints/vsd_shift.sdc
 ECO_VT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_vt.tcl eco_swaps.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
