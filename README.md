@@ -23,8 +23,10 @@ not been run, and would take about 2 h 15 min of routing and 2 h 10 min of
 ECO at 12 threads.
 
 The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
-branches, gives each clock net over the slew limit a BUFx12, repairs slew,
-setup and hold in both modes (371 hold buffers and 32 shift-mode hold cells
+branches, gives each clock net over the slew limit a BUFx12, splits each net
+with a load within 10% of the slew limit on the extracted wires by a buffer
+at the midpoint toward those loads (`flow/eco_slew.tcl`, since commit
+b27e371 and not yet in r19), repairs slew, setup and hold in both modes (371 hold buffers and 32 shift-mode hold cells
 on r19), and then routes every signal net again from its global-route guide.
 Routing only the changed nets stopped on DRT-1231 at untouched pins in r17
 and r18, while this round routed with no violation in 1 h 55 min. The
@@ -39,8 +41,7 @@ placement repair-buffer nets exceed the slew limit. Of the project's own
 checks, the position-only power ratio misses after three recorded attempts.
 Both stand in `signoff/pending`. Scan shift, four-state simulation,
 floorplan, gating, SLVT share and the idle ratio pass. CI (`.ci/run`)
-passed on a clean clone of commit d1f8b6b in 18 min 24 s. Later commits
-change only the README.
+passed on a clean clone of commit b27e371 in 18 min 18 s.
 
 | target | limit | measured | run |
 |---|---|---|---|
