@@ -18,9 +18,11 @@ the flow of commit 0cc1a8b and the design files of release 1.0 (commit
 9549114). The views in `views/` are r19's (commit 366dbe5). r19 ran in a
 working checkout that reused r16's stages through detailed routing by their
 hashes, with `make eco NUM_CORES=12`, `make final`, `make views` and
-`make own-checks`. A `make signoff` from a clean checkout of this flow has
-not been run, and would take about 2 h 15 min of routing and 2 h 10 min of
-ECO at 12 threads.
+`make own-checks`. A `make signoff` from a clean checkout of the current flow is under way
+as r20 (runs/r20_clean_run.rst): its routing reproduced r16's exactly, and
+its ECO stage with the slew split left no pin over the slew limit in flow
+timing. Its eco-vt, final, views and sign-off have not run yet, so no
+figure below comes from r20.
 
 The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
 branches, gives each clock net over the slew limit a BUFx12, splits each net
