@@ -28,7 +28,7 @@ holds the report lines behind its row.
    r17, "gated RTL, release 1.0, ECO with port register moves", "ECO routing round, stopped in its third attempt", "+6.8, estimated after repair", 0, "+3.0, estimated after repair", not run, "10,069 (router, iteration 1)", not recorded, r17_eco_routing.rst
    r18, "gated RTL, release 1.0, ECO without port register moves", "ECO routing round, stopped in its second attempt", "+12.9 before repair", 0, "+3.0, estimated after repair", not run, "3,761 at 80% of iteration 0 (router)", not recorded, r17_eco_routing.rst
    r19, "gated RTL, release 1.0, ECO with port register moves and every net routed again", "GDS, ECO and eco-vt stages, whole sign-off (s11, s12)", "+8.7, extracted", 0, "+0.3 at FF after eco-vt, extracted (s12)", 0, "0 (router), 0 (deck, sampled)", "15,271 (66%) after the ECO", r19_full_reroute.rst
-   r20, "gated RTL, release 1.0, clean checkout, ECO with the slew split", "ECO stage (eco-vt, final and sign-off not yet run)", "+8.4, extracted in the flow", 0, "-0.8 at FF, extracted in the flow, two endpoints", 0, "0 (router)", not recorded, r20_clean_run.rst
+   r20, "gated RTL, release 1.0, clean checkout, ECO with the slew split", "ECO and eco-vt stages (views and sign-off not yet run)", "+8.5, extracted in the flow", 0, "+1.2 at FF after eco-vt, extracted in the flow", 0, "0 (router)", not recorded, r20_clean_run.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),

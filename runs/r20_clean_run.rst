@@ -79,8 +79,20 @@ and 752,372 vias. On the flow's extraction no pin is over the slew limit
 after the routing round (r19: six), and hold at FF misses by 0.8 ps on two
 endpoints, which eco-vt is there to mend.
 
+eco-vt
+------
+
+With the SLVT rule now in the ECO's own swaps, eco-vt found nothing to take
+off SLVT, and three RVT twins mended the two hold misses::
+
+    ECO-VT: swaps: 0 off SLVT by rule, 0 to SLVT for setup, 3 launching registers or their clock buffers to RVT for hold
+    ECO-VT: figure               before      after
+    ECO-VT: setup                   7.5        8.5
+    ECO-VT: hold                   -0.8        1.2
+    ECO-VT: hold endpoints            2          0
+
 Not run yet
 -----------
 
-eco-vt, the final stage, the views, sign-off and the own checks of r20 have
-not run. The figures above are the flow's own, not sign-off's.
+The views, sign-off and the own checks of r20 have not run. The figures
+above are the flow's own, not sign-off's.
