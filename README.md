@@ -21,7 +21,7 @@ hashes, with `make eco NUM_CORES=12`, `make final`, `make views` and
 `make own-checks`. A `make signoff` from a clean checkout of the current flow is under way
 as r20 (runs/r20_clean_run.rst): its routing reproduced r16's exactly, and
 its ECO stage with the slew split left no pin over the slew limit in flow
-timing. eco-vt then mended hold in flow timing. Its views and sign-off have not run yet, so no
+timing. eco-vt then mended hold in flow timing, and the final stage has run. Its views and sign-off have not run yet, so no
 figure below comes from r20.
 
 The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
