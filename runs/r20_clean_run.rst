@@ -94,6 +94,6 @@ off SLVT, and three RVT twins mended the two hold misses::
 Not run yet
 -----------
 
-`make final` then ran the fill, final report and GDS. The views, sign-off
+``make final`` then ran the fill, final report and GDS. The views, sign-off
 and the own checks of r20 have not run. The figures
 above are the flow's own, not sign-off's.
