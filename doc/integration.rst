@@ -98,7 +98,7 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
-The views in ``views/`` come from the final r19 database (``6_final.odb``
+The views in ``views/`` come from the final r20 database (``6_final.odb``
 after the ECO and threshold-voltage stages, with the flow's SPEF). On it, ``write_timing_model``'s
 setup and hold arcs equalled nominal flat timing of every port to 0.01 ps,
 and its clock-to-output arcs were 0.1 to 1.7 ps early. The table gives what setting the arcs from flat timing
@@ -109,15 +109,15 @@ Corner  OCV on setup  OCV on hold   Earliest clock to    Arcs compared   Worst
         arcs, ps      arcs, ps      output before the    in a top level  difference,
                                     latest, ps                           ps
 ======  ============  ============  ===================  ==============  ==============
-SS      22.5 to 43.7  23.6 to 44.0  18.0 to 208.5        80              0.00
-TT      15.9 to 31.5  16.6 to 31.2  12.5 to 149.9        80              0.00
-FF      12.3 to 25.0  12.7 to 23.9  9.5 to 114.5         80              0.00
+SS      22.2 to 43.7  23.2 to 44.1  18.0 to 211.8        80              0.00
+TT      15.7 to 31.7  16.3 to 31.3  12.5 to 151.9        80              0.00
+FF      12.1 to 25.1  12.5 to 23.9  9.5 to 115.9         80              0.00
 ======  ============  ============  ===================  ==============  ==============
 
 The input arcs agree by construction, so for them the comparison shows
 that the files are written and read as intended, with no derate of the top
 level applied to a check. The copy with the clock to output of
-``out_data[0]`` made 10% slower failed by 68.1 ps at SS (r19).
+``out_data[0]`` made 10% slower failed by 67.9 ps at SS (r20).
 
 Pins
 ----
