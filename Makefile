@@ -51,14 +51,18 @@ view-files:
 views-copy:
 	cp $(VIEWS)/vsd.lef $(foreach corner,SS TT FF,$(VIEWS)/vsd_$(corner).lib $(VIEWS)/vsd_$(corner)_early.lib) views/
 
-# the whole sign-off: every level rebuilt, the command, then the project's own scripts
-# Both run whatever the verdict, and the target fails if either does.
-# The views come first, since sign-off holds the committed ones to them.
+# the whole sign-off: every level rebuilt, then the views and the command, with the project's
+# own scripts beside them (their output goes to build/own-checks.log and is printed at the end).
+# All run whatever the verdict, and the target fails if any does.
+# The views come before the command, since sign-off holds the committed ones to them.
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory own-checks > build/own-checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory view-files || status=1; \
 	signoff run $(CONFIG) -j $(CORES) $(SIGNOFF_FLAGS) --out build/signoff/vsd || status=1; \
-	$(MAKE) own-checks || status=1; \
+	wait $$checks || status=1; \
+	cat build/own-checks.log; \
 	exit $$status
 
 own-checks: final

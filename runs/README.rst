@@ -28,7 +28,8 @@ holds the report lines behind its row.
    r17, "gated RTL, release 1.0, ECO with port register moves", "ECO routing round, stopped in its third attempt", "+6.8, estimated after repair", 0, "+3.0, estimated after repair", not run, "10,069 (router, iteration 1)", not recorded, r17_eco_routing.rst
    r18, "gated RTL, release 1.0, ECO without port register moves", "ECO routing round, stopped in its second attempt", "+12.9 before repair", 0, "+3.0, estimated after repair", not run, "3,761 at 80% of iteration 0 (router)", not recorded, r17_eco_routing.rst
    r19, "gated RTL, release 1.0, ECO with port register moves and every net routed again", "GDS, ECO and eco-vt stages, whole sign-off (s11, s12)", "+8.7, extracted", 0, "+0.3 at FF after eco-vt, extracted (s12)", 0, "0 (router), 0 (deck, sampled)", "15,271 (66%) after the ECO", r19_full_reroute.rst
-   r20, "gated RTL, release 1.0, clean checkout, ECO with the slew split", "ECO and eco-vt stages (views and sign-off not yet run)", "+8.5, extracted in the flow", 0, "+1.2 at FF after eco-vt, extracted in the flow", 0, "0 (router)", not recorded, r20_clean_run.rst
+   r20, "gated RTL, release 1.0, clean checkout, ECO with the slew split", "GDS, views, four sign-off checks (s13); database lost with the machine", "+8.5, extracted (s13)", 0, "+0.8, extracted (s13)", 0, "0 (router)", not recorded, r20_clean_run.rst
+   r21, "gated RTL, release 1.0, clean checkout on a new machine", "detailed route (reproduces r16), stopped before the ECO stage", not timed, not timed, not timed, 0, "0 (router)", not recorded, r21_clean_run.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
@@ -38,5 +39,6 @@ The release run's sign-off (s08 to s10) is part of r16_release.rst. r17 and r18,
 the ECO stage's routing rounds on r16's database, share r17_eco_routing.rst.
 r19, the round that routed every net again from its guide, holds its own
 sign-off runs s11 and s12 in r19_full_reroute.rst. r20 is the build of the
-current flow from a clean checkout, in r20_clean_run.rst.
+current flow from a clean checkout, in r20_clean_run.rst, with its partial
+sign-off s13. r21 is the same build on a new machine, in r21_clean_run.rst.
 The power estimate on the placed design is p01_placed_power.rst.

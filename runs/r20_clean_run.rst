@@ -91,9 +91,44 @@ off SLVT, and three RVT twins mended the two hold misses::
     ECO-VT: hold                   -0.8        1.2
     ECO-VT: hold endpoints            2          0
 
-Not run yet
------------
+Views and a partial sign-off
+----------------------------
 
-``make final`` then ran the fill, final report and GDS. The views, sign-off
-and the own checks of r20 have not run. The figures
-above are the flow's own, not sign-off's.
+``make final`` then ran the fill, final report and GDS, and ``make views``
+ran on r20's final database. The views check set the arcs of 476 ports
+from flat timing at each corner, found the nominal checks equal to 0.00 ps
+and the latest clock-to-output arcs 0.10 to 1.70 ps early at SS, compared
+80 arcs a corner with none beyond the tolerance of 1 ps, and failed the
+copy whose ``out_data[0]`` arc was made 10% slower by 67.9 ps at SS, as it
+must. Those LEF and Liberty files are the ones in ``views/`` (commit
+b63ca64), and the OCV ranges of doc/integration.rst come from the same run.
+
+A sign-off run of four checks alone (s13:
+``signoff run --only lock,slack,clocks,electrical``) then read r20's final
+database:
+
+=========== ======= =====================================================
+check       verdict figures
+=========== ======= =====================================================
+lock        PASS    the locked limits equal ``signoff/vsd.limits.toml``
+slack       PASS    36 of 36 items; worst setup slack of the items
+                    +8.5 ps (0.008489 ns), worst hold slack +0.8 ps
+                    (0.000827 ns)
+clocks      PASS    16 of 16 items
+electrical  FAIL    only on the pending row of the six slews, which no
+                    longer failed: no pin was over the slew limit
+=========== ======= =====================================================
+
+The slew row was therefore taken out of ``signoff/pending`` (commit
+4fcf436). The layout picture runs/img/r20_route.png was drawn by
+``scripts/layout_image.py`` from r20's ``6_final.def``.
+
+Not run, and lost
+-----------------
+
+The whole sign-off (``make signoff NUM_CORES=12 CORES=12
+SIGNOFF_FLAGS=--record`` in the same checkout) had started when the
+machine was replaced. The run ended, and r20's build folder, with its
+databases, went with the machine. The whole sign-off and the own checks
+never ran on r20, so no power, IR, port-skew or clock-slew figure of r20
+exists. The clean build that followed is r21 (runs/r21_clean_run.rst).

@@ -9,26 +9,31 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout (r19)](runs/img/r19_route.png)
+![routed layout (r20)](runs/img/r20_route.png)
 
-The current database is r19: release 1.0's routed block (r16) after the
-ECO stage's routing round and the threshold-voltage stage. Its figures come
-from the sign-off run s12 and `make own-checks` on that database, built with
-the flow of commit 0cc1a8b and the design files of release 1.0 (commit
-9549114). The views in `views/` are r19's (commit 366dbe5). r19 ran in a
-working checkout that reused r16's stages through detailed routing by their
-hashes, with `make eco NUM_CORES=12`, `make final`, `make views` and
-`make own-checks`. A `make signoff` from a clean checkout of the current flow is under way
-as r20 (runs/r20_clean_run.rst): its routing reproduced r16's exactly, and
-its ECO stage with the slew split left no pin over the slew limit in flow
-timing. eco-vt then mended hold in flow timing, and the final stage has run. Its views and sign-off have not run yet, so no
-figure below comes from r20.
+The last whole sign-off is s12, on r19: release 1.0's routed block (r16)
+after the ECO stage's routing round and the threshold-voltage stage, built
+with the flow of commit 0cc1a8b and the design files of release 1.0 (commit
+9549114). Most figures below come from s12 and `make own-checks` on r19.
+
+The current flow (commit 15d9fe7 and later; the ECO's slew split came in
+with commit b27e371) was built from a clean checkout as r20
+(runs/r20_clean_run.rst). Its routing reproduced r16's exactly. Its views
+are the ones in `views/` (commit b63ca64), and a sign-off run of four
+checks on its final database (s13) passed lock, slack (setup +8.5 ps, hold
++0.8 ps) and clocks, and found no pin over the slew limit. The machine was
+then replaced before r20's whole sign-off and own checks had run, and
+r20's databases went with it. r21 (runs/r21_clean_run.rst) is `make
+signoff` from a clean clone of commit 5fb2a9c on the new machine at 14
+threads: through detailed routing it gave r16's block again, iteration for
+iteration, and it was stopped before the ECO stage, since the whole run
+takes about 8 h here. No figure below comes from r21.
 
 The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
 branches, gives each clock net over the slew limit a BUFx12, splits each net
 with a load within 10% of the slew limit on the extracted wires by a buffer
 at the midpoint toward those loads (`flow/eco_slew.tcl`, since commit
-b27e371 and not yet in r19), repairs slew, setup and hold in both modes (371 hold buffers and 32 shift-mode hold cells
+b27e371: in r20, not in r19), repairs slew, setup and hold in both modes (371 hold buffers and 32 shift-mode hold cells
 on r19), and then routes every signal net again from its global-route guide.
 Routing only the changed nets stopped on DRT-1231 at untouched pins in r17
 and r18, while this round routed with no violation in 1 h 55 min. The
@@ -39,16 +44,19 @@ sign-off s10) holds r16's views and figures, in runs/r16_release.rst.
 
 The design is **not signed off**. s12 gives SIGNOFF OPEN: every check of the
 sign-off command passes or is N/A except electrical, where six pins on two
-placement repair-buffer nets exceed the slew limit. Of the project's own
-checks, the position-only power ratio misses after three recorded attempts.
-Both stand in `signoff/pending`. Scan shift, four-state simulation,
-floorplan, gating, SLVT share and the idle ratio pass. CI (`.ci/run`)
-passed on a clean clone of commit b27e371 in 18 min 18 s.
+placement repair-buffer nets exceed the slew limit on r19. On r20, s13
+found no such pin, and the slew row was taken out of `signoff/pending`; no
+whole sign-off has yet run on the current flow. Of the project's own
+checks, the position-only power ratio misses after three recorded attempts
+and stands in `signoff/pending`. Scan shift, four-state simulation,
+floorplan, gating, SLVT share and the idle ratio pass on r19. CI (`.ci/run`)
+passed on a clean clone of commit 5fb2a9c on the new machine in 21 min 8 s,
+while r21 was running.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | setup +8.7 ps at SS, +172.6 ps at TT, +248.6 ps at FF, extracted, both modes | s12 |
-| hold, SS and FF | no violation | +0.3 ps at FF, +8.3 ps at TT, +21.0 ps at SS, both modes | s12 |
+| core clock | 1.1 GHz (909 ps) at SS | setup +8.7 ps at SS, +172.6 ps at TT, +248.6 ps at FF, extracted, both modes (r19); worst +8.5 ps on r20 | s12, s13 |
+| hold, SS and FF | no violation | +0.3 ps at FF, +8.3 ps at TT, +21.0 ps at SS, both modes (r19); worst +0.8 ps on r20 | s12, s13 |
 | configuration clock | 200 MHz, asynchronous | met in sign-off timing | s12 |
 | full-load throughput | at least 0.95 words per lane cycle | 0.9921 | bench `test=full_load`, s12 |
 | wide block | at least 0.95 words per lane cycle | 0.9924 | bench `test=wide`, s12 |
@@ -65,7 +73,7 @@ passed on a clean clone of commit b27e371 in 18 min 18 s.
 | position-only power | within 35% of full load | 48.6% at SS (TT 46.3%), routed; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r19, r15 |
 | static IR drop | within 3% per rail | 1.67% (10.5 mV) at SS | s12 |
 | routing, DRC, LVS | clean | router 0 violations; routing, DRC and LVS pass | r19, s12 |
-| electrical | Liberty slew limit 0.32 ns | six pins on two repair-buffer nets, worst 0.3664 ns at SS: **open** | s12 |
+| electrical | Liberty slew limit 0.32 ns | r19: six pins on two repair-buffer nets, worst 0.3664 ns at SS; r20 with the ECO's slew split: no pin over the limit | s12, s13 |
 | signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s12 |
 
 Open items are listed in `signoff/pending` and runs/r19_full_reroute.rst.
@@ -115,7 +123,7 @@ Icarus Verilog and Python 3.11 (standard library only).
 | `make eco` | the ECO stage on the routed database, in flow variant `eco`: threshold-voltage swaps, and with `VSD_ECO_ROUTE` at 1 (as set) clock, slew and hold repair and a routing round of every net |
 | `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt`, where `make final` then runs |
 | `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`; `make views-copy` puts the LEF and Liberty into `views/` |
-| `make signoff` | everything from a clean checkout, the views, then `signoff run signoff/vsd.toml` and every own script (`make own-checks`); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | everything from a clean checkout, then the views and `signoff run signoff/vsd.toml`, with every own script (`make own-checks`) running beside them into `build/own-checks.log`, which is printed at the end; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
 | `make cases` | the bench cases, regenerated from the reference model |
 
@@ -123,7 +131,10 @@ Each flow stage keeps a hash of its inputs, with paths taken relative to the
 checkout, and reruns only when their content changes, so a checkout at
 another path reuses the stages already built (s05 ran from such a checkout).
 On 12 threads the flow takes about 50 minutes to global route, and detailed
-routing of this block took 2 h 15 min and 26.4 GB in r16.
+routing of this block took 2 h 15 min and 26.4 GB in r16. On the 15-core
+machine of r21, at 14 threads, it took 54 minutes to global route and
+2 h 37 min and 27.3 GB to route in detail; the whole `make signoff` from a
+clean checkout takes about 8 h there.
 
 The clock report (`scripts/clock_report.tcl`) times the routed database with
 its SPEF at one corner per OpenROAD session, because OpenSTA mixes the clock
