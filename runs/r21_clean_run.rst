@@ -46,17 +46,36 @@ routing alone took 2 h 37 min against 2 h 20 min. Its load average over
 the route stayed near 10, since the router's later iterations keep fewer
 than 14 threads busy.
 
-Stopped before the ECO stage
-----------------------------
+Stopped in the ECO stage
+------------------------
 
 The ECO stage routes every signal net again from its guide, and took
 156.5 min in r20. With the views, sign-off and own checks after it, the
-whole ``make signoff`` on this machine needs about 8 h, which is
-longer than the working time left after routing. ``make signoff`` was
-therefore stopped at the start of the ECO stage, after the route stage had
-written its stamp. The stages through routing are kept in the build folder
-by their hashes, so ``make signoff`` in a checkout of the same flow goes on
-from the ECO stage (about 4 h 30 min at 14 threads on this machine).
+whole ``make signoff`` on this machine needs about 8 h, which is longer
+than the working time left after routing. ``make signoff`` was therefore
+stopped at the start of the ECO stage, after the route stage had written
+its stamp. ``make eco NUM_CORES=14`` was then started on its own, to see
+whether the stage's repair before its routing round repeats r20's. It
+does in every figure that r20's record keeps (runs/r20_clean_run.rst): 10
+clock pins moved, 5 clock slew fixes (3 drivers to BUFx12 and 2 new clock
+buffers), 8 slew splits on the same nets with the same pins, slews and
+buffer places, and 32 shift-mode hold cells, after the same 856 SLVT swaps
+as r16. From the stage's log::
 
-No figure of the ECO stage, the final database, the views, sign-off or the
-own checks comes from r21.
+    ECO: setup round 0, 878 cells on paths within 8.0 ps, 856 to SLVT
+    ECO: after the swaps: {setup slow} 12.9 {hold slow} 21.1 {setup fast} 237.0 {hold fast} -8.3 {setup endpoints} 0 {hold endpoints} 10 slew 6 capacitance 0 fanout 0
+    ECO: clock clk after 10 moves and 3 buffers removed: mean 534.2 ps, port registers -32.1 to +35.9 ps
+    ECO: slew on net9067, 5 pins up to 375.1 ps: eco_slew_014639 at (113.9, 27.8) um drives 14 of its 14 loads on eco_slewnet_014638
+    ECO: slew on net8561, 3 pins up to 339.2 ps: eco_slew_114640 at (126.1, 20.2) um drives 6 of its 11 loads on eco_slewnet_114639
+    ECO: slew on net7060, 6 pins up to 302.9 ps: eco_slew_214641 at (120.7, 39.9) um drives 6 of its 6 loads on eco_slewnet_214640
+    ECO: 56262 wires destroyed, every signal net is routed again from its guide
+
+The routing round began 30 minutes into the stage and was stopped with
+the working session; it did not finish, and the ECO stage left no stamp.
+The stages through routing are kept in the build folder by their hashes,
+so ``make signoff`` in a checkout of the same flow goes on from the ECO
+stage (about 4 h at 14 threads on this machine, with the own checks
+running beside the views and sign-off).
+
+No figure of the ECO stage's routing round, the final database, the
+views, sign-off or the own checks comes from r21.
