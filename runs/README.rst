@@ -29,7 +29,7 @@ holds the report lines behind its row.
    r18, "gated RTL, release 1.0, ECO without port register moves", "ECO routing round, stopped in its second attempt", "+12.9 before repair", 0, "+3.0, estimated after repair", not run, "3,761 at 80% of iteration 0 (router)", not recorded, r17_eco_routing.rst
    r19, "gated RTL, release 1.0, ECO with port register moves and every net routed again", "GDS, ECO and eco-vt stages, whole sign-off (s11, s12)", "+8.7, extracted", 0, "+0.3 at FF after eco-vt, extracted (s12)", 0, "0 (router), 0 (deck, sampled)", "15,271 (66%) after the ECO", r19_full_reroute.rst
    r20, "gated RTL, release 1.0, clean checkout, ECO with the slew split", "GDS, views, four sign-off checks (s13); database lost with the machine", "+8.5, extracted (s13)", 0, "+0.8, extracted (s13)", 0, "0 (router)", not recorded, r20_clean_run.rst
-   r21, "gated RTL, release 1.0, clean checkout on a new machine", "detailed route (reproduces r16), stopped before the ECO stage", not timed, not timed, not timed, 0, "0 (router)", not recorded, r21_clean_run.rst
+   r21, "gated RTL, release 1.0, clean checkout on a new machine", "detailed route (reproduces r16); ECO repair as r20, stopped in its routing round", not timed, not timed, not timed, 0, "0 (router)", not recorded, r21_clean_run.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),

@@ -26,8 +26,9 @@ then replaced before r20's whole sign-off and own checks had run, and
 r20's databases went with it. r21 (runs/r21_clean_run.rst) is `make
 signoff` from a clean clone of commit 5fb2a9c on the new machine at 14
 threads: through detailed routing it gave r16's block again, iteration for
-iteration, and it was stopped before the ECO stage, since the whole run
-takes about 8 h here. No figure below comes from r21.
+iteration, and the ECO stage's repair repeated r20's. The run was
+stopped in the ECO stage's routing round, since the whole run takes about
+8 h here. No figure below comes from r21.
 
 The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
 branches, gives each clock net over the slew limit a BUFx12, splits each net
