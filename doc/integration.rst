@@ -90,6 +90,16 @@ The views assume the following:
   through the macros, and the corner figures that rest on it, are
   estimates.
 
+The views carry no internal path. The block's worst internal hold slack
+is small: +0.3 ps at FF in s12 (r19) and +0.8 ps in s13 (r20), although the
+flow repairs hold with a margin of 5 ps. The sign-off command's help on
+closing (section "asap7, at 20,000 cells and more") reports internal hold
+reading 4 to 6 ps worse in flat timing of a top level than in the block
+alone. A top level that times this block flat, with its netlist and SPEF,
+may therefore see internal hold misses of a few picoseconds that the block's
+own sign-off does not; that margin has not been built into the block, and
+no flat top-level timing was run here.
+
 ``make views`` reads the LEF and every Liberty file back and holds the
 LEF's pins, straps and obstructions to the database. It then times the LEF
 and each corner's Liberty pair in a top level with one instance of the
