@@ -50,9 +50,10 @@ found no such pin, and the slew row was taken out of `signoff/pending`; no
 whole sign-off has yet run on the current flow. Of the project's own
 checks, the position-only power ratio misses after three recorded attempts
 and stands in `signoff/pending`. Scan shift, four-state simulation,
-floorplan, gating, SLVT share and the idle ratio pass on r19. CI (`.ci/run`)
-passed on a clean clone of commit 5fb2a9c on the new machine in 21 min 8 s,
-while r21 was running.
+floorplan, gating, SLVT share and the idle ratio pass on r19. CI (`.ci/run`, with an empty HOME)
+passed on the new machine on clean clones of commit 5fb2a9c (21 min 8 s,
+while r21 was routing) and of commit e075c0b (24 min 25 s, exit 0, beside a
+router run), the last commit that changes more than records and this file.
 
 | target | limit | measured | run |
 |---|---|---|---|
