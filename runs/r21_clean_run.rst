@@ -70,8 +70,9 @@ as r16. From the stage's log::
     ECO: slew on net7060, 6 pins up to 302.9 ps: eco_slew_214641 at (120.7, 39.9) um drives 6 of its 6 loads on eco_slewnet_214640
     ECO: 56262 wires destroyed, every signal net is routed again from its guide
 
-The routing round began 30 minutes into the stage and was stopped at the end
-of the time available for runs; it did not finish, and the ECO stage left no stamp.
+The routing round began 30 minutes into the stage. It was stopped two
+minutes later, since it could not have finished in the time left for runs,
+and the ECO stage left no stamp.
 The stages through routing are kept in the build folder by their hashes,
 so ``make signoff`` in a checkout of the same flow goes on from the ECO
 stage (about 4 h at 14 threads on this machine, with the own checks
