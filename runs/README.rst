@@ -30,6 +30,7 @@ holds the report lines behind its row.
    r19, "gated RTL, release 1.0, ECO with port register moves and every net routed again", "GDS, ECO and eco-vt stages, whole sign-off (s11, s12)", "+8.7, extracted", 0, "+0.3 at FF after eco-vt, extracted (s12)", 0, "0 (router), 0 (deck, sampled)", "15,271 (66%) after the ECO", r19_full_reroute.rst
    r20, "gated RTL, release 1.0, clean checkout, ECO with the slew split", "GDS, views, four sign-off checks (s13); database lost with the machine", "+8.5, extracted (s13)", 0, "+0.8, extracted (s13)", 0, "0 (router)", not recorded, r20_clean_run.rst
    r21, "gated RTL, release 1.0, clean checkout on a new machine", "detailed route (reproduces r16); ECO repair as r20, stopped in its routing round", not timed, not timed, not timed, 0, "0 (router)", not recorded, r21_clean_run.rst
+   r22, "gated RTL, release 1.0 (r21's global route)", "router iteration 0 only, extracted and timed, no ECO", "-54.1 (iteration-0 wires; -63.4 on r21's)", not recorded, "-12.7 at FF (iteration-0 wires)", 0, "29,536 (router, iteration 0)", not recorded, r22_route_trial.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
@@ -41,4 +42,6 @@ r19, the round that routed every net again from its guide, holds its own
 sign-off runs s11 and s12 in r19_full_reroute.rst. r20 is the build of the
 current flow from a clean checkout, in r20_clean_run.rst, with its partial
 sign-off s13. r21 is the same build on a new machine, in r21_clean_run.rst.
+r22, a route of one router iteration for the ECO's extraction, is in
+r22_route_trial.rst.
 The power estimate on the placed design is p01_placed_power.rst.
