@@ -136,7 +136,10 @@ On 12 threads the flow takes about 50 minutes to global route, and detailed
 routing of this block took 2 h 15 min and 26.4 GB in r16. On the 15-core
 machine of r21, at 14 threads, it took 54 minutes to global route and
 2 h 37 min and 27.3 GB to route in detail; the whole `make signoff` from a
-clean checkout takes about 8 h there.
+clean checkout takes about 8 h there. Router iteration 0 alone (35.6 min) was tried as the
+ECO's extraction source in r22 (runs/r22_route_trial.rst): it read setup at
+SS 9.3 ps off and missed two nets that the ECO splits, so the first detailed
+route stays.
 
 The clock report (`scripts/clock_report.tcl`) times the routed database with
 its SPEF at one corner per OpenROAD session, because OpenSTA mixes the clock
