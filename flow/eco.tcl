@@ -127,8 +127,8 @@ set clock_fixes [eco_clock_slew 55]
 source [file join [file dirname [info script]] eco_slew.tcl]
 set slew_splits [eco_slew_split 0.1 BUFx6f_ASAP7_75t_L]
 
-# The untouched nets are timed on their real wires now, so slew and load keep half the flow's
-# margins, and hold keeps 3 ps only for the wires of the cells that this round adds.
+# The untouched nets are timed on their real wires now, so slew keeps half the flow's margin and
+# load keeps all of it, and hold keeps 3 ps only for the wires of the cells that this round adds.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]

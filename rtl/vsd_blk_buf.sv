@@ -2,9 +2,9 @@
 // Block records wait in a short queue and take the two single-port macros
 // in turn. Position rows and lane rows are written into the block's own
 // buffer, position rows first when both want the port, and a block is
-// released for output once all its rows are in. Released blocks are read
-// row 0 upward into the output register and its two-entry skid, and the
-// next block's reads follow the last row without a gap. The output register
+// released for output in the cycle its last row is written. Released blocks
+// are read row 0 upward into the output register and its two-entry skid,
+// and the next block's reads follow the last row without a gap. The output register
 // and skid run on clk_out, whose gate the top opens from out_busy.
 
 module vsd_blk_buf (
@@ -53,17 +53,25 @@ module vsd_blk_buf (
   logic [1:0] need_pw;
   logic [1:0] need_lane;
   logic [1:0] released;
+  logic [1:0] lanes_filled;
+  logic [1:0] pos_filled;
   logic       older;
   logic       take_sel;
   logic       pw_sel;
   logic       lane_sel;
 
+  // A buffer is released in the cycle of its last row write, so its drain
+  // follows the fill without an idle cycle. That write is in the macro at the
+  // end of the cycle, and the registered first read one cycle later.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       need_take[b] = busy[b] & ~took_all[b];
       need_pw[b] = busy[b] & ~pos_done[b];
       need_lane[b] = busy[b] & (lane_rows[b] != lane_goal[b]);
-      released[b] = busy[b] & pos_done[b] & (lane_rows[b] == lane_goal[b]);
+      lanes_filled[b] = (lane_rows[b] == lane_goal[b])
+        | (lane_write & (lane_sel == 1'(b)) & (lane_rows[b] + 7'd1 == lane_goal[b]));
+      pos_filled[b] = pos_done[b] | (pw_done & (pw_sel == 1'(b)));
+      released[b] = busy[b] & pos_filled[b] & lanes_filled[b];
     end
   end
 
@@ -132,7 +140,6 @@ module vsd_blk_buf (
   end
 
   // write arbitration
-  logic       lane_write;
   logic [5:0] lane_row;
   logic [5:0] write_row;
   logic [1:0] write_to;
