@@ -4,8 +4,8 @@
 // buffer, position rows first when both want the port, and a block is
 // released for output in the cycle its last row is written. Released blocks
 // are read row 0 upward into the output register and its two-entry skid,
-// and the next block's reads follow the last row without a gap. The output register
-// and skid run on clk_out, whose gate the top opens from out_busy.
+// and the next block's reads follow the last row without a gap. The output
+// register and skid run on clk_out, whose gate the top opens from out_busy.
 
 module vsd_blk_buf (
   input  logic         clk,
@@ -59,6 +59,7 @@ module vsd_blk_buf (
   logic       take_sel;
   logic       pw_sel;
   logic       lane_sel;
+  logic       lane_write;
 
   // A buffer is released in the cycle of its last row write, so its drain
   // follows the fill without an idle cycle. That write is in the macro at the
