@@ -22,12 +22,12 @@ minimum delay is 0 on every port. For timing, every input (the clocks
 included) is driven by a ``BUFx2_ASAP7_75t_L`` cell and every output drives
 2 fF.
 
-=============  ====  =====  ========  ==========  ===================================================
+=============  ====  =====  ========  ==========  ==========================================================
 Port           Dir   Width  Clock     Budget, ps  Use
-=============  ====  =====  ========  ==========  ===================================================
+=============  ====  =====  ========  ==========  ==========================================================
 ``clk``        in    1                            core clock, 1.1 GHz (period 909 ps)
 ``rst_n``      in    1      async                 core reset, active low
-``cfg_clk``    in    1                            register clock, 200 MHz, asynchronous to ``clk``
+``cfg_clk``    in    1                            register clock, 200 MHz or slower, asynchronous to ``clk``
 ``cfg_rst_n``  in    1      async                 register-port reset, active low
 ``in_valid``   in    1      clk       364         compressed stream
 ``in_ready``   out   1      clk       364
@@ -49,7 +49,7 @@ Port           Dir   Width  Clock     Budget, ps  Use
 ``scan_mode``  in    1      shift     4000        test mode
 ``scan_in``    in    16     shift     4000        chain inputs
 ``scan_out``   out   16     shift     4000        chain outputs
-=============  ====  =====  ========  ==========  ===================================================
+=============  ====  =====  ========  ==========  ==========================================================
 
 The scan ports are timed only in shift mode, where both clocks run at
 100 MHz. In functional mode ``scan_en`` and ``scan_mode`` are held at 0. The
@@ -256,7 +256,8 @@ Errors
 ~~~~~~
 
 Errors never stop or shift the stream. Each sets its own sticky bit in
-STATUS.
+STATUS. A block's error bits are set in STATUS by the cycle in which its
+first output beat is offered.
 
 =============  ============================================  ==============================================
 Bit            Cause                                         Decoding
@@ -287,19 +288,19 @@ output beats then leaves at one beat per cycle when three conditions hold:
   32 cycles in the position loop.
 
 Otherwise the block takes about the largest of ``U``, ``B`` and 32 cycles,
-plus any cycles in which the lanes run dry, and a stream of wider blocks is
-bound by its input. The input buffer holds 128 beats, so the first condition
-needs to hold on average over a few blocks. With ``LANES = 4`` a generic
-component takes eight cycles and the lanes set the rate, at the same one
-word per lane per cycle.
+plus any cycles in which the lanes run dry. This is an estimate and binds
+nothing. A stream of wider blocks is bound by its input. The input buffer
+holds 128 beats, so the first condition needs to hold on average over a few
+blocks. With ``LANES = 4`` a generic component takes eight cycles and the
+lanes set the rate, at the same one word per lane per cycle.
 
 The throughput figure ``words_per_lane_cycle`` is every 32-bit word on
 ``out_data`` (eight per beat) divided by ``LANES`` and by the cycles from the
-first to the last output beat of the run. On the full-load workload (a
-position and 13 generic components at widths that average about 12 bits) it
-must be at least 0.95. That workload meets the conditions, with about
-49 unpacker cycles for 60 beats and ``1 + 3*3 = 10`` cycles of
-header and position planes against the bank's 32. On a position-only stream
+first to the last output beat of the run, both counted. On the full-load
+workload (a position and 13 generic components at widths that average about
+12 bits) it must be at least 0.95. That workload meets the conditions, with
+about 49 unpacker cycles for 60 beats and ``1 + 3*3 = 10`` cycles of header
+and position planes against the bank's 32. On a position-only stream
 the decoder must take at least 0.95 position vertices per cycle, counted over
 the same window.
 
@@ -343,10 +344,14 @@ Bits    Field          Access   Meaning
 IDLE covers the input buffer, unpacker, bit-plane decoder, lanes, position
 predictor, block buffers and output. Reference beats waiting in the
 reference port do not clear it, since they can belong to later blocks. IDLE
-is registered and lags the pipeline by a cycle. A write to STATUS with bit
-``k`` set clears error bit ``k`` (bits 2 to 4). The other STATUS bits ignore
-writes, so writing ``0x1C`` clears every error. After the 48 blocks of a
-stream on table A, with no error, STATUS reads ``0x00003001``.
+is registered and lags the pipeline by a cycle. A header is counted in
+HEADER_COUNT at most 6 ``clk`` cycles after its first beat is taken, or after
+the block ahead of it has left, whichever is later. A block has left once
+its last output beat is taken or, if it has no components, once its header
+is counted. A write to STATUS with bit ``k`` set clears error bit ``k``
+(bits 2 to 4). The other STATUS bits ignore writes, so writing ``0x1C``
+clears every error. After the 48 blocks of a stream on table A, with no
+error, STATUS reads ``0x00003001``.
 
 Register protocol
 ~~~~~~~~~~~~~~~~~
@@ -354,8 +359,9 @@ Register protocol
 The register port uses a four-phase handshake on ``cfg_clk`` with one
 master:
 
-#. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
-   raises ``reg_req``. It holds all of them until ``reg_ack`` is 1.
+#. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and
+   raises ``reg_req``. They may change on the same ``cfg_clk`` edge as
+   ``reg_req`` rises. It holds all of them until ``reg_ack`` is 1.
 #. The block performs the access once and raises ``reg_ack``. While
    ``reg_ack`` is 1, ``reg_rdata`` holds the read data, or 0 for a write.
 #. The master lowers ``reg_req``.
@@ -372,7 +378,9 @@ phase between the clocks), which is less than one ``cfg_clk`` cycle. The two
 ``cfg_clk`` flops then take two or three edges, so ``reg_ack`` rises at most
 four ``cfg_clk`` cycles after the edge at which ``reg_req`` is first seen
 high, and falls likewise after ``reg_req`` is seen low. This holds while the
-core is out of reset.
+core is out of reset. An access held over a core reset is acknowledged at
+most four ``cfg_clk`` cycles after the sixth ``clk`` edge after ``rst_n``
+rises.
 
 Table rule
 ~~~~~~~~~~
@@ -427,6 +435,7 @@ Core reset alone
 From the third ``clk`` edge after ``rst_n`` falls, ``in_ready``,
 ``ref_ready`` and ``out_valid`` are 0. They can rise again from the fourth
 ``clk`` edge after ``rst_n`` rises, and the core has left reset by the sixth
+edge. After the reset, ``in_ready`` and ``ref_ready`` are 1 by the sixth
 edge. Everything in flight is dropped, including beats taken after
 ``rst_n`` fell, the input buffer, partial blocks, waiting reference beats and
 the output. A beat offered on ``out_`` and not yet taken is withdrawn, so
@@ -438,12 +447,11 @@ position vertex on ``ref_``.
 A register access that is pending when the core enters reset gets no
 acknowledge until the core leaves reset, and is then performed once. An
 access performed in the three ``clk`` cycles before the internal reset
-takes effect is lost with it, but its handshake completes. So an access
-whose request overlaps ``rst_n`` low, or whose acknowledge comes within 4
-``cfg_clk`` cycles after ``rst_n`` falls, may or may not take effect, and a
-read in that window returns the old or the reset value. An access whose
-request rises 6 ``clk`` cycles or more after ``rst_n`` rises takes effect
-normally.
+takes effect is lost with it, but its handshake completes. An access whose
+request rises 3 ``clk`` cycles or more after ``rst_n`` falls is performed
+once after the core leaves reset, and takes effect. An access whose request
+rose earlier and overlaps ``rst_n`` low may or may not take effect, and a
+read of it returns the old or the reset value.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -414,9 +414,15 @@ flops (``vsd_sync``). The access is done on the tables and STATUS in the
 protocol and cross as data qualified by the handshake, with no synchronizer
 of their own. Read data is loaded into ``cfg_clk`` flops on the edge at which
 ``reg_ack`` rises. A qualified bus must settle within one period of the
-receiving clock, because its qualifier passes two flops of that clock, so we
-bound it by that period (909 ps into ``clk``, 5 ns into ``cfg_clk``) and
-check no hold across the crossing.
+receiving clock, because its qualifier passes two flops of that clock. The
+functional constraints bound every path between the registers of the two
+clocks by one ``clk`` period (909 ps) in both directions, which for the
+paths into ``cfg_clk`` is well inside its own period of 5 ns. Sign-off
+bounds the paths from ``scan_in`` into the ``cfg_clk`` flops, which carry no
+data in this mode, by the 5 ns alone. It checks no hold across the crossing
+in the functional mode. The flow keeps those hold checks, because it repairs
+the shift mode's hold from the same file, and in shift mode both clocks run
+from one tester edge.
 
 ``rst_n`` passes ``u_rst_sync`` and one more register to become ``rst``, the
 synchronous core reset of every unit. ``cfg_rst_n`` has its own synchronizer
