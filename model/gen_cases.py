@@ -522,6 +522,29 @@ def after_reset():
     return encoder, setup(table_a, table_b)
 
 
+SHORT_ROUNDS = 20
+
+
+def short():
+    """Four-beat blocks of one generic component on table B, widths 1 to 10 in a new order
+    every round, so that each block takes one to three in beats and at most four unpacker
+    cycles."""
+    encoder = Encoder(seed=20)
+    rng = random.Random(20)
+    table = Table.make(False, {6: S16})
+    for _ in range(SHORT_ROUNDS):
+        widths = list(range(1, 11))
+        rng.shuffle(widths)
+        for width in widths:
+            value = 0
+            values = []
+            for _ in range(VERTICES):
+                value = (value + small_residual(rng, width)) & 0xFFFF
+                values.append(value)
+            encoder.block(1, table, None, None, [values], widths={0: width})
+    return encoder, setup(Table(), table)
+
+
 WAKEUP_GAPS = 40
 WAKEUP_BURST = 12
 
@@ -649,6 +672,7 @@ BUILDERS = {
     "full_load": full_load,
     "positions": positions,
     "wide": wide,
+    "short": short,
     "mixed": mixed,
     "registers": registers,
     "errors": errors,
@@ -663,7 +687,7 @@ def summary(name, encoder, program, status):
             f"ref {len(encoder.ref_beats):5}  out {len(encoder.out_beats):5}  "
             f"reg {len(program):3}  status {status:04x}")
     widths = [width for block in encoder.blocks for width in block.widths]
-    if name in ("full_load", "wide"):
+    if name in ("full_load", "wide", "short"):
         line += (f"  width {sum(widths) / len(widths):.2f} ({min(widths)}..{max(widths)})"
                  f"  in words per out beat {4 * len(encoder.in_beats) / len(encoder.out_beats):.2f}")
     if name == "positions":

@@ -1330,6 +1330,14 @@ module vsd_tb;
       "wide": begin
         play("wide", 0, 0);
         print_figure("wide_words_per_lane_cycle", real'(8 * out_count) / LANES / out_span());
+
+        // The short case rides on this run, since sign-off takes at most twelve.
+        play("short", 0, 0);
+        words_per_lane_cycle = real'(8 * out_count) / LANES / out_span();
+        print_figure("short_words_per_lane_cycle", words_per_lane_cycle);
+        if (words_per_lane_cycle < 0.95) begin
+          fail($sformatf("short: %0.4f words per lane per cycle, below 0.95", words_per_lane_cycle));
+        end
       end
       "wakeup": begin
         run_wakeup();
