@@ -639,7 +639,7 @@ module vsd_tb;
     logic [5:0] address;
     logic [31:0] data;
 
-    // requests that rise this close to a core reset may or may not take effect
+    // programs start 6 cycles after a core reset, so requests near one are not tested
     while (epoch == reset_epoch && (core_reset_count != 0 || rise_cycle < fall_cycle || cycle - rise_cycle < 6)) begin
       @(negedge clk);
     end
