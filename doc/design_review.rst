@@ -39,7 +39,9 @@ specification was written.
      - Positions occupy slots 0 to 2, the generic bank holds four
        components, and the position bank is double-buffered.
      - ``test=full_load`` (``words_per_lane_cycle``), ``test=positions``
-       (``vertices_per_cycle``)
+       (``vertices_per_cycle``), and the short case of ``test=wide``
+       (``short_words_per_lane_cycle``), whose four-beat blocks turn the
+       block buffers every four cycles
    * - The second block buffer's pins face the back of the first. With both
        64x256 macros pinned on their west edge side by side, 681 nets had to
        cross the first buffer on M6, against about 548 usable tracks, and
@@ -99,15 +101,15 @@ specification was written.
        is budgeted at 15% of full load, and an estimate from the placed
        netlist with the three activities is made before RTL freeze.
      - power-ratio run on the placed design, then on the routed design:
-       48.5% of full load at SS routed (r16), open after three attempts
+       48.6% of full load at SS routed (r19, s12), open after three attempts
    * - Power was to be read at a corner other than the targets'. At SS an
        SLVT scan flop leaks about 80 nW against about 1 nW at typical, which
        is worth 4 to 5 points of the 15% idle allowance.
      - medium
      - Power and IR drop are read at SS with TT beside, and clock gates,
        clock buffers and always-clocked flops stay off SLVT.
-     - power-ratio run at SS and TT: idle 12.1% (TT 8.3%), position-only
-       48.5% (TT 46.2%) routed (r16); SLVT 2.5% of cells, none on the clock
+     - power-ratio run at SS and TT: idle 12.0% (TT 8.2%), position-only
+       48.6% (TT 46.3%) routed (r19); SLVT 2.6% of cells, none on the clock
 
 A second reading of the plan found three more cases, all of which held for
 it.
@@ -195,7 +197,7 @@ was checked against the plan in the same way.
        (from ``out_ready``) met setup with 73.9 ps to spare at SS on r07.
      - clock report (``make clock-report``), sign-off timing: no clock gate
        on a port path after the tree in r11, and the port budgets are met in
-       s10 (r16)
+       s12 (r19)
 
 Clock gates, banks and position loop
 ------------------------------------
@@ -308,7 +310,8 @@ both modes and a routing round, and its eco-vt stage the last miss of
        the ratio stays pending until the routed design is measured.
      - power-ratio runs (``test=idle``, ``test=positions``,
        ``test=full_load``): 48.6% after the clock tree in r11, 43.5% in r15,
-       48.5% routed with the released RTL (r16), open
+       48.5% routed with the released RTL (r16), 48.6% after the ECO
+       stages (r19), open
    * - The reset text promises one gate edge too many. It says that every
        gate is open in each cycle in which ``rst`` is 1 and in the cycle
        after. Each enable flop takes ``~rst_sync_n``, as ``rst`` does, so the

@@ -137,3 +137,8 @@ reason = "read data is held while the acknowledge crosses and is loaded into reg
 [[retimed]]
 registers = ["u_blk_buf.last_row[0][0]", "u_blk_buf.last_row[0][1]", "u_blk_buf.last_row[1][0]", "u_blk_buf.last_row[1][1]", "u_unpack.block_sizes[0]", "u_unpack.block_sizes[1]"]
 reason = "a block has a multiple of four rows, so bits 1:0 of its last row are always 3 and synthesis ties them off; slot 0's size is always taken from the table at the header, so the block copy of it is never read and synthesis drops it"
+
+# the short case of the wide run has to catch a block-buffer release one cycle late
+[[fault]]
+patch = "tests/cases/checks/late_release.patch"
+fails = "bench:run/test=wide"
