@@ -24,6 +24,36 @@ fail() {
 [ -f "$odb" ] || fail "no database $odb"
 [ -f "$spef" ] || fail "no SPEF $spef"
 [ "$threads" -ge 2 ] 2>/dev/null || fail "VIEW_THREADS must be at least 2"
+
+# Constraint files of each mode, in the order that sign-off reads them
+sdc_files() {
+  python3 - "$1" <<'END'
+import os
+import sys
+import tomllib
+
+mode = sys.argv[1]
+with open("signoff/vsd.toml", "rb") as config:
+    tables = [table for table in tomllib.load(config).get("mode", []) if table.get("name") == mode]
+if len(tables) != 1:
+    sys.exit(f"signoff/vsd.toml has {len(tables)} [[mode]] tables named '{mode}'")
+files = tables[0].get("sdc", [])
+if not isinstance(files, list) or not files:
+    sys.exit(f"signoff/vsd.toml gives mode '{mode}' no sdc files")
+# Sign-off sets a mode's vars in its sessions, which these sessions do not.
+if tables[0].get("vars"):
+    sys.exit(f"signoff/vsd.toml gives mode '{mode}' vars, which the view sessions do not set")
+for path in files:
+    if any(character.isspace() for character in path):
+        sys.exit(f"mode '{mode}' lists {path!r}, whose spaces the sessions cannot take")
+    if not os.path.isfile(path):
+        sys.exit(f"mode '{mode}' lists {path}, which does not exist")
+print(" ".join(files))
+END
+}
+func_sdc=$(sdc_files func) || fail "no constraint files for the functional mode"
+shift_sdc=$(sdc_files shift) || fail "no constraint files for the shift mode"
+
 rm -rf "$views"
 mkdir -p "$views/fault"
 
@@ -63,7 +93,7 @@ layout() {
   cp "$spef" "$views/vsd.spef"
 }
 background layout
-background session sdc_write_func $((threads - 1)) write_view_sdc.tcl VSD_MODE=func
+background session sdc_write_func $((threads - 1)) write_view_sdc.tcl VSD_MODE=func "VSD_SDC_FILES=$func_sdc"
 wait_all "the layout views or the functional constraints failed"
 
 # Liberty of each corner, in sessions of its own, beside the constraints read back alone
@@ -77,9 +107,11 @@ corner() {
     || { cat "$views/annotate_$1.log"; fail "setting the $1 arcs failed"; }
 }
 constraints() {
-  session sdc_check_func 1 check_view_sdc.tcl VSD_MODE=func
-  session sdc_write_shift 1 write_view_sdc.tcl VSD_MODE=shift
-  session sdc_check_shift 1 check_view_sdc.tcl VSD_MODE=shift
+  session sdc_sources_func 1 check_view_sdc.tcl VSD_MODE=func "VSD_SDC_FILES=$func_sdc" VSD_SDC_STEP=sources
+  session sdc_check_func 1 check_view_sdc.tcl VSD_MODE=func "VSD_SDC_FILES=$func_sdc"
+  session sdc_write_shift 1 write_view_sdc.tcl VSD_MODE=shift "VSD_SDC_FILES=$shift_sdc"
+  session sdc_sources_shift 1 check_view_sdc.tcl VSD_MODE=shift "VSD_SDC_FILES=$shift_sdc" VSD_SDC_STEP=sources
+  session sdc_check_shift 1 check_view_sdc.tcl VSD_MODE=shift "VSD_SDC_FILES=$shift_sdc"
 }
 for name in $corners; do
   background corner "$name"

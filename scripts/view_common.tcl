@@ -139,6 +139,47 @@ proc read_parasitics {spef {scenes ""}} {
   return "[file tail $spef], $after of $before drivers without parasitics"
 }
 
+# Constraint files of the mode
+# make_views.sh takes them from the mode's sdc list in signoff/vsd.toml, in the order that
+# sign-off reads them, as paths from the project's root.
+proc mode_sdc_files {} {
+  global repo_root
+  set files {}
+  foreach name [required_setting VSD_SDC_FILES] {
+    set path [file join $repo_root $name]
+    if {![file readable $path]} {
+      fail "cannot read $path"
+    }
+    lappend files $path
+  }
+  return $files
+}
+
+# The mode's constraints with the wires
+# at_mean_arrival picks the register nearest the mean arrival at every corner, so the wires are
+# read before the constraints. A port load set after the SPEF is timed without the port's net
+# until the SPEF is read again, so it is read a second time.
+proc read_mode_constraints {files spef scenes} {
+  # The flow's variable frees the scan controls, which the hand-off must hold.
+  if {[setting VSD_SCAN_FREE 0]} {
+    fail "VSD_SCAN_FREE is set, so the functional mode would leave scan_en and scan_mode free"
+  }
+  puts "parasitics: [read_parasitics $spef $scenes]"
+  set ::clock_tree_built 1
+  foreach path $files {
+    if {[catch {read_sdc $path} message]} {
+      fail "cannot read $path: $message"
+    }
+  }
+  if {$spef eq ""} {
+    estimate_parasitics -placement
+  } else {
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  }
+}
+
 # Lines of a written SDC, without those that match the pattern
 proc filter_sdc {from to pattern} {
   set input [open $from r]
@@ -152,16 +193,27 @@ proc filter_sdc {from to pattern} {
   close $output
 }
 
-# Worst setup and hold slack of each corner, in ps
-proc worst_slacks {scenes} {
+# Worst setup and hold slack of each corner and path group, in ps
+# A group keeps the paths of one capturing clock, or of one kind of exception (path delay for
+# set_max_delay), so a bound that changes shows even where another group holds the worst slack.
+proc slack_summary {scenes} {
   set lines {}
   foreach scene $scenes {
     foreach side {max min} {
-      set ends [find_timing_paths -path_delay $side -scenes $scene]
-      if {[llength $ends] == 0} {
+      set found 0
+      foreach group [sta::path_group_names] {
+        if {$group eq "unconstrained"} {
+          continue
+        }
+        set ends [find_timing_paths -path_delay $side -scenes $scene -path_group [list $group]]
+        if {[llength $ends]} {
+          lappend lines [list $scene $side $group [format %.3f [expr {[[lindex $ends 0] slack] * 1e12}]]]
+          incr found
+        }
+      }
+      if {!$found} {
         fail "no constrained path at $scene ($side)"
       }
-      lappend lines [format "%s %s %.3f" $scene $side [expr {[[lindex $ends 0] slack] * 1e12}]]
     }
   }
   return $lines
