@@ -79,10 +79,10 @@ router run), the last commit that changes more than records and this file.
 | signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s12 |
 
 Open items are listed in `signoff/pending` and runs/r19_full_reroute.rst.
-The mutant check passes its bars (29 of 30 and 18 of 20 caught), but three
-mutants survive, each an extra clock pulse or macro read that changes no
-port in any cycle of any run, so the port-only bench has no test that
-catches them. tb/README.rst lists them with that evidence.
+The mutant check on commit 3fda1fe passes its bars (29 of 30 and 19 of 20
+caught), but two mutants survive. Each adds clock pulses and changes no
+port in any cycle of the bench's runs, so the port-only bench has no test
+that catches them. tb/README.rst lists them with that evidence.
 
 ## Test command
 
