@@ -11,24 +11,33 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![routed layout (r20)](runs/img/r20_route.png)
 
-The last whole sign-off is s12, on r19: release 1.0's routed block (r16)
-after the ECO stage's routing round and the threshold-voltage stage, built
-with the flow of commit 0cc1a8b and the design files of release 1.0 (commit
-9549114). Most figures below come from s12 and `make own-checks` on r19.
+Since commit b3d5849 (with f53727f, which declares a signal that it used
+first) a block buffer is released for output in the cycle of its last row
+write rather than the cycle after. Before it, each buffer turned over in
+2B + 1 cycles for a block of B beats, so a stream of short blocks left at
+2B beats per 2B + 1 cycles (0.889 words per lane cycle for four-beat
+blocks) against the one beat per cycle that the interface specification
+(Rate) gives. The bench's short case, in the wide run, now reads 1.0000
+and fails below 0.95, and the sign-off fault `late_release` plants the old
+release and must see that run fail. The hand-off SDC of each mode is now
+resolved from every constraint file that sign-off reads for that mode, and
+the read-back check holds it to those files at SS, TT and FF.
 
-The current flow (commit 15d9fe7 and later; the ECO's slew split came in
-with commit b27e371) was built from a clean checkout as r20
-(runs/r20_clean_run.rst). Its routing reproduced r16's exactly. Its views
-are the ones in `views/` (commit b63ca64), and a sign-off run of four
-checks on its final database (s13) passed lock, slack (setup +8.5 ps, hold
-+0.8 ps) and clocks, and found no pin over the slew limit. The machine was
-then replaced before r20's whole sign-off and own checks had run, and
-r20's databases went with it. r21 (runs/r21_clean_run.rst) is `make
-signoff` from a clean clone of commit 5fb2a9c on the new machine at 14
-threads: through detailed routing it gave r16's block again, iteration for
-iteration, and the ECO stage's repair repeated r20's. The run was
-stopped in the ECO stage's routing round, since the whole run takes about
-8 h here. No figure below comes from r21.
+Every layout, timing and power figure below comes from release 1.0's RTL
+(design commit 9549114), which lacks the new release. The last whole
+sign-off is s12, on r19: release 1.0's routed block (r16) after the ECO
+stage's routing round and the threshold-voltage stage. The flow of commit
+15d9fe7 and later was built from a clean checkout as r20
+(runs/r20_clean_run.rst), whose views are the ones in `views/` (commit
+b63ca64) and whose four-check sign-off s13 passed lock, slack (setup
++8.5 ps, hold +0.8 ps) and clocks and found no pin over the slew limit;
+r20's databases were lost with its machine before the whole sign-off ran.
+The committed views therefore carry the old release, and their SDC was
+resolved from the functional file alone. The layout of the current RTL is
+r23 (runs/r23_buffer_release.rst): `make signoff` from a clean clone of
+commit f53727f at 12 threads, which reached detailed routing and was
+stopped in the ECO stage, since the whole run takes about 8 h here. No
+figure below comes from r23 unless the row says so.
 
 The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
 branches, gives each clock net over the slew limit a BUFx12, splits each net
@@ -47,7 +56,7 @@ The design is **not signed off**. s12 gives SIGNOFF OPEN: every check of the
 sign-off command passes or is N/A except electrical, where six pins on two
 placement repair-buffer nets exceed the slew limit on r19. On r20, s13
 found no such pin, and the slew row was taken out of `signoff/pending`; no
-whole sign-off has yet run on the current flow. Of the project's own
+whole sign-off has yet run on the current flow or RTL. Of the project's own
 checks, the position-only power ratio misses after three recorded attempts
 and stands in `signoff/pending`. Scan shift, four-state simulation,
 floorplan, gating, SLVT share and the idle ratio pass on r19. CI (`.ci/run`, with an empty HOME)
@@ -60,10 +69,11 @@ router run), the last commit that changes more than records and this file.
 | core clock | 1.1 GHz (909 ps) at SS | setup +8.7 ps at SS, +172.6 ps at TT, +248.6 ps at FF, extracted, both modes (r19); worst +8.5 ps on r20 | s12, s13 |
 | hold, SS and FF | no violation | +0.3 ps at FF, +8.3 ps at TT, +21.0 ps at SS, both modes (r19); worst +0.8 ps on r20 | s12, s13 |
 | configuration clock | 200 MHz, asynchronous | met in sign-off timing | s12 |
-| full-load throughput | at least 0.95 words per lane cycle | 0.9921 | bench `test=full_load`, s12 |
-| wide block | at least 0.95 words per lane cycle | 0.9924 | bench `test=wide`, s12 |
-| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s12 |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s12 |
+| full-load throughput | at least 0.95 words per lane cycle | 1.0000 (0.9921 with release 1.0's RTL, s12) | bench `test=full_load`, commit 3fda1fe |
+| wide block | at least 0.95 words per lane cycle | 1.0000 (0.9924 in s12) | bench `test=wide`, commit 3fda1fe |
+| short blocks | one beat per cycle where the Rate conditions hold, at least 0.95 | 1.0000 on four-beat blocks (0.8899 with release 1.0's block buffers) | bench `test=wide`, short case, commit 3fda1fe |
+| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, commit 3fda1fe and s12 |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | commit 3fda1fe and s12 |
 | outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; this RTL fills 55.7% of it, 66.5% after the tree, repair and the ECO | r19, s12 |
 | pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r19 |
 | cells | about 50,000 placed | 49,572 synthesized, 59,144 placed with tree, repair, hold and ECO cells | s12 |
@@ -124,7 +134,7 @@ Icarus Verilog and Python 3.11 (standard library only).
 | `make final` (from `flow/flow.mk`) | the clock tree, routing, both ECO stages, fill, final report and GDS |
 | `make eco` | the ECO stage on the routed database, in flow variant `eco`: threshold-voltage swaps, and with `VSD_ECO_ROUTE` at 1 (as set) clock, slew and hold repair and a routing round of every net |
 | `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt`, where `make final` then runs |
-| `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`; `make views-copy` puts the LEF and Liberty into `views/` |
+| `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`, each SDC resolved from the files that sign-off reads for its mode; `make views-copy` puts the LEF and Liberty into `views/` |
 | `make signoff` | everything from a clean checkout, then the views and `signoff run signoff/vsd.toml`, with every own script (`make own-checks`) running beside them into `build/own-checks.log`, which is printed at the end; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
 | `make cases` | the bench cases, regenerated from the reference model |
