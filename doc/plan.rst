@@ -375,10 +375,14 @@ A block record allocates one of the two buffers. Positions go to rows 0 to 7
 and generic component ``c`` (counted among the block's generics) to rows
 ``8*POS + 4c`` to ``8*POS + 4c + 3``. Position rows take the write port
 ahead of lane rows. A block is released when its position rows and all
-``4g`` lane rows are written. The drain then reads rows from 0 upward into
-an output queue of two or three entries, whose head flops drive ``out_``.
-Because the buffer being drained is never written, each single-port macro
-sees only reads or only writes at a time.
+``4g`` lane rows are written, in the cycle of the last write, so that
+with two buffers a stream of short blocks still leaves at one beat per
+cycle. The drain then reads
+rows from 0 upward into an output queue of two or three entries, whose head
+flops drive ``out_``. The last write is in the macro at the end of that
+cycle, and the registered first read reaches the macro a cycle later. A
+buffer being drained is never written, so each single-port macro sees only
+reads or only writes at a time.
 
 Memories
 --------
