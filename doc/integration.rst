@@ -14,6 +14,10 @@ and the threshold-voltage stage) and its sign-off run s12, whose database
 the views in ``views/`` were written from, unless a table says otherwise.
 Release 1.0 (tag ``v1.0``) holds r16's views. The block is not signed off:
 six slews and the position-only power ratio are open (``signoff/pending``).
+All of these are of release 1.0's RTL. The current RTL releases a block
+buffer for output one cycle earlier, so that short blocks leave at one beat
+per cycle, and its layout and views come from run r23, which has not yet
+reached its final database.
 
 Hand-off
 --------
@@ -109,7 +113,15 @@ more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
 The views in ``views/`` come from the final r20 database (``6_final.odb``
-after the ECO and threshold-voltage stages, with the flow's SPEF). On it, ``write_timing_model``'s
+after the ECO and threshold-voltage stages, with the flow's SPEF). Their
+functional SDC was resolved from ``vsd_func.sdc`` alone, so it lacks the
+5 ns bound on ``scan_in`` into the ``cfg_clk`` flops that sign-off reads
+from ``vsd_func_scan.sdc``, and a top level that loads it times those
+paths by the 909 ps crossing bound. ``make views`` now resolves each mode
+from every file that sign-off reads for it and holds the read-back to
+them. On the placed database the functional timing models written from the
+old and the new model SDC were identical at SS, TT and FF, so only the SDC
+changes. On it, ``write_timing_model``'s
 setup and hold arcs equalled nominal flat timing of every port to 0.01 ps,
 and its clock-to-output arcs were 0.1 to 1.7 ps early. The table gives what setting the arcs from flat timing
 changed, and how the result compares.
