@@ -11,20 +11,17 @@ OpenROAD-flow-scripts with the project's own Tcl hooks.
 
 ![routed layout (r20)](runs/img/r20_route.png)
 
-Since commit b3d5849 (with f53727f, which declares a signal that it used
-first) a block buffer is released for output in the cycle of its last row
-write rather than the cycle after. Before it, each buffer turned over in
-2B + 1 cycles for a block of B beats, so a stream of short blocks left at
-2B beats per 2B + 1 cycles (0.889 words per lane cycle for four-beat
-blocks) against the one beat per cycle that the interface specification
-(Rate) gives. The bench's short case, in the wide run, now reads 1.0000
-and fails below 0.95, and the sign-off fault `late_release` plants the old
-release and must see that run fail. The hand-off SDC of each mode is now
-resolved from every constraint file that sign-off reads for that mode, and
-the read-back check holds it to those files at SS, TT and FF.
+A block buffer is released for output in the cycle of its last row write
+(commits b3d5849 and f53727f), so a stream of short blocks leaves at one
+beat per cycle where the interface specification (Rate) says it should.
+The bench's short case, in the wide run, reads 1.0000 and fails below
+0.95, and the sign-off fault `late_release`, which releases a cycle later,
+must make that run fail. The hand-off SDC of each mode is resolved from
+every constraint file that sign-off reads for that mode, and the read-back
+check holds it to those files at SS, TT and FF.
 
 Every layout, timing and power figure below comes from release 1.0's RTL
-(design commit 9549114), which lacks the new release. The last whole
+(design commit 9549114), which releases a buffer a cycle later. The last whole
 sign-off is s12, on r19: release 1.0's routed block (r16) after the ECO
 stage's routing round and the threshold-voltage stage. The flow of commit
 15d9fe7 and later was built from a clean checkout as r20
@@ -32,7 +29,7 @@ stage's routing round and the threshold-voltage stage. The flow of commit
 b63ca64) and whose four-check sign-off s13 passed lock, slack (setup
 +8.5 ps, hold +0.8 ps) and clocks and found no pin over the slew limit;
 r20's databases were lost with its machine before the whole sign-off ran.
-The committed views therefore carry the old release, and their SDC was
+The committed views are therefore of release 1.0's RTL, and their SDC was
 resolved from the functional file alone. The layout of the current RTL is
 r23 (runs/r23_buffer_release.rst): `make signoff` from a clean clone of
 commit f53727f at 12 threads, which reached detailed routing and was
