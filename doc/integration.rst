@@ -8,16 +8,14 @@ per shader core. Each is the same flat ASAP7 layout, ``vsd``, with one
 supply domain and two clocks. The ports, stream format and registers are
 specified in the interface document.
 
-Figures below name the run that gave them. Layout, sign-off and power
-figures come from run r19 (r16's routed block after the ECO's routing round
-and the threshold-voltage stage) and its sign-off run s12, whose database
-the views in ``views/`` were written from, unless a table says otherwise.
-Release 1.0 (tag ``v1.0``) holds r16's views. The block is not signed off:
-six slews and the position-only power ratio are open (``signoff/pending``).
-All of these are of release 1.0's RTL. The current RTL releases a block
-buffer for output one cycle earlier, so that short blocks leave at one beat
-per cycle, and its layout and views come from run r23, which has not yet
-reached its final database.
+Figures below name the run that gave them. The views in ``views/`` come
+from run r23, the layout of the current RTL, and its sign-off run s15. The
+block is not signed off. On r23 hold at FF, the port skew of ``clk`` and
+the position-only power ratio are open (``signoff/pending``). Layout,
+clock and power figures that no table gives to r23 come from run r19 and
+its sign-off run s12, the last layout of release 1.0's RTL, which releases
+a block buffer for output one cycle later. Release 1.0 (tag ``v1.0``)
+holds r16's views.
 
 Hand-off
 --------
@@ -95,8 +93,9 @@ The views assume the following:
   estimates.
 
 The views carry no internal path. The block's worst internal hold slack
-is small: +0.3 ps at FF in s12 (r19) and +0.8 ps in s13 (r20), although the
-flow repairs hold with a margin of 5 ps. The sign-off command's help on
+was small on release 1.0's layout, +0.3 ps at FF in s12 (r19) and +0.8 ps
+in s13 (r20), and is -3.1 ps in the functional mode on r23 (s15, open),
+although the flow repairs hold with a margin of 5 ps. The sign-off command's help on
 closing (section "asap7, at 20,000 cells and more") reports internal hold
 reading 4 to 6 ps worse in flat timing of a top level than in the block
 alone. A top level that times this block flat, with its netlist and SPEF,
@@ -112,34 +111,31 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
-The views in ``views/`` come from the final r20 database (``6_final.odb``
-after the ECO and threshold-voltage stages, with the flow's SPEF). Their
-functional SDC was resolved from ``vsd_func.sdc`` alone, so it lacks the
-5 ns bound on ``scan_in`` into the ``cfg_clk`` flops that sign-off reads
-from ``vsd_func_scan.sdc``, and a top level that loads it times those
-paths by the 909 ps crossing bound. ``make views`` now resolves each mode
-from every file that sign-off reads for it and holds the read-back to
-them. On the placed database the functional timing models written from the
-old and the new model SDC were identical at SS, TT and FF, so only the SDC
-changes. On it, ``write_timing_model``'s
-setup and hold arcs equalled nominal flat timing of every port to 0.01 ps,
-and its clock-to-output arcs were 0.1 to 1.7 ps early. The table gives what setting the arcs from flat timing
-changed, and how the result compares.
+The views in ``views/`` come from the final r23 database (``6_final.odb``
+after the ECO and threshold-voltage stages, with the flow's SPEF). Each
+mode's SDC is resolved from every file that sign-off reads for it, so the
+functional SDC carries the 5 ns bound on ``scan_in`` into the ``cfg_clk``
+flops from ``vsd_func_scan.sdc``, and both read back alone to the same
+worst slack of every path group as those files at SS, TT and FF. On r23,
+``write_timing_model``'s setup and hold arcs equalled nominal flat timing
+of every port to 0.01 ps, and its clock-to-output arcs were 0.1 to 1.7 ps
+early. The table gives what setting the arcs from flat timing changed, and
+how the result compares.
 
 ======  ============  ============  ===================  ==============  ==============
 Corner  OCV on setup  OCV on hold   Earliest clock to    Arcs compared   Worst
         arcs, ps      arcs, ps      output before the    in a top level  difference,
                                     latest, ps                           ps
 ======  ============  ============  ===================  ==============  ==============
-SS      22.2 to 43.7  23.2 to 44.1  18.0 to 211.8        80              0.00
-TT      15.7 to 31.7  16.3 to 31.3  12.5 to 151.9        80              0.00
-FF      12.1 to 25.1  12.5 to 23.9  9.5 to 115.9         80              0.00
+SS      24.4 to 43.8  25.1 to 43.6  18.9 to 154.3        80              0.00
+TT      18.1 to 31.9  18.6 to 31.0  13.0 to 111.0        80              0.00
+FF      14.4 to 25.1  14.8 to 23.9  9.6 to 86.1          80              0.00
 ======  ============  ============  ===================  ==============  ==============
 
 The input arcs agree by construction, so for them the comparison shows
 that the files are written and read as intended, with no derate of the top
 level applied to a check. The copy with the clock to output of
-``out_data[0]`` made 10% slower failed by 67.9 ps at SS (r20).
+``out_data[0]`` made 10% slower failed by 68.9 ps at SS (r23).
 
 Pins
 ----

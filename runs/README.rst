@@ -31,6 +31,7 @@ holds the report lines behind its row.
    r20, "gated RTL, release 1.0, clean checkout, ECO with the slew split", "GDS, views, four sign-off checks (s13); database lost with the machine", "+8.5, extracted (s13)", 0, "+0.8, extracted (s13)", 0, "0 (router)", not recorded, r20_clean_run.rst
    r21, "gated RTL, release 1.0, clean checkout on a new machine", "detailed route (reproduces r16); ECO repair as r20, stopped in its routing round", not timed, not timed, not timed, 0, "0 (router)", not recorded, r21_clean_run.rst
    r22, "gated RTL, release 1.0 (r21's global route)", "router iteration 0 only, extracted and timed, no ECO", "-54.1 (iteration-0 wires; -63.4 on r21's)", not recorded, "-12.7 at FF (iteration-0 wires)", 0, "29,536 (router, iteration 0)", not recorded, r22_route_trial.rst
+   r23, "gated RTL, block-buffer release (f53727f), clean checkout", "GDS, ECO and eco-vt stages, views, whole sign-off (s14, s15)", "+12.5, extracted", 0, "-5.9 at FF (shift mode), extracted", 0, "0 (router), 0 (deck, sampled)", "15,241 (66%) at global route", r23_buffer_release.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
@@ -43,5 +44,7 @@ sign-off runs s11 and s12 in r19_full_reroute.rst. r20 is the build of the
 current flow from a clean checkout, in r20_clean_run.rst, with its partial
 sign-off s13. r21 is the same build on a new machine, in r21_clean_run.rst.
 r22, a route of one router iteration for the ECO's extraction, is in
-r22_route_trial.rst.
+r22_route_trial.rst. r23, the layout of the RTL with the earlier
+block-buffer release, holds its sign-off runs s14 and s15 in
+r23_buffer_release.rst.
 The power estimate on the placed design is p01_placed_power.rst.

@@ -9,7 +9,7 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout (r20)](runs/img/r20_route.png)
+![routed layout (r23)](runs/img/r23_route.png)
 
 A block buffer is released for output in the cycle of its last row write
 (commits b3d5849 and f53727f), so a stream of short blocks leaves at one
@@ -20,72 +20,72 @@ must make that run fail. The hand-off SDC of each mode is resolved from
 every constraint file that sign-off reads for that mode, and the read-back
 check holds it to those files at SS, TT and FF.
 
-Every layout, timing and power figure below comes from release 1.0's RTL
-(design commit 9549114), which releases a buffer a cycle later. The last whole
-sign-off is s12, on r19: release 1.0's routed block (r16) after the ECO
-stage's routing round and the threshold-voltage stage. The flow of commit
-15d9fe7 and later was built from a clean checkout as r20
-(runs/r20_clean_run.rst), whose views are the ones in `views/` (commit
-b63ca64) and whose four-check sign-off s13 passed lock, slack (setup
-+8.5 ps, hold +0.8 ps) and clocks and found no pin over the slew limit;
-r20's databases were lost with its machine before the whole sign-off ran.
-The committed views are therefore of release 1.0's RTL, and their SDC was
-resolved from the functional file alone. The layout of the current RTL is
-r23 (runs/r23_buffer_release.rst): `make signoff` from a clean clone of
-commit f53727f at 12 threads, which reached detailed routing and was
-stopped in the ECO stage, since the whole run takes about 8 h here. No
-figure below comes from r23 unless the row says so.
+The layout of this RTL is r23 (runs/r23_buffer_release.rst): `make
+signoff` from a clean clone of commit f53727f at 12 threads, 5 h from an
+empty build folder to the end of sign-off. Its sign-off s14 ran with the
+view scripts of that commit. The views were then rebuilt on r23's final
+database with the view scripts of commit a6e6a77, which resolve each
+SDC from the files that sign-off reads, and are the ones in `views/`;
+sign-off s15 ran on them from a checkout of that commit with the rebuilt
+views in place. The figures
+below come from s14 and s15 (the same database) and from `make
+own-checks` on r23, unless a row says otherwise. Release 1.0 (tag `v1.0`,
+design commit 9549114, sign-off s10) holds r16's views and figures, in
+runs/r16_release.rst. Release 1.0's RTL released a buffer a cycle later,
+and its last whole sign-off is s12 on r19 (runs/r19_full_reroute.rst).
 
 The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
 branches, gives each clock net over the slew limit a BUFx12, splits each net
 with a load within 10% of the slew limit on the extracted wires by a buffer
 at the midpoint toward those loads (`flow/eco_slew.tcl`, since commit
-b27e371: in r20, not in r19), repairs slew, setup and hold in both modes (371 hold buffers and 32 shift-mode hold cells
-on r19), and then routes every signal net again from its global-route guide.
-Routing only the changed nets stopped on DRT-1231 at untouched pins in r17
-and r18, while this round routed with no violation in 1 h 55 min. The
-threshold-voltage stage (`flow/eco_vt.tcl`) then works by same-footprint
-swaps only: it keeps clock cells and always-clocked registers off SLVT and
-mends hold within 2 ps. Release 1.0 (tag `v1.0`, design commit 9549114,
-sign-off s10) holds r16's views and figures, in runs/r16_release.rst.
+b27e371), repairs slew, setup and hold in both modes (371 hold buffers and
+59 shift-mode hold cells on r23), and then routes every signal net again
+from its global-route guide. Routing only the changed nets stopped on
+DRT-1231 at untouched pins in r17 and r18, while this round routed with no
+violation in r19 and r23. The threshold-voltage stage (`flow/eco_vt.tcl`)
+then works by same-footprint swaps only: it keeps clock cells and
+always-clocked registers off SLVT and mends hold within 2 ps.
 
-The design is **not signed off**. s12 gives SIGNOFF OPEN: every check of the
-sign-off command passes or is N/A except electrical, where six pins on two
-placement repair-buffer nets exceed the slew limit on r19. On r20, s13
-found no such pin, and the slew row was taken out of `signoff/pending`; no
-whole sign-off has yet run on the current flow or RTL. Of the project's own
-checks, the position-only power ratio misses after three recorded attempts
-and stands in `signoff/pending`. Scan shift, four-state simulation,
-floorplan, gating, SLVT share and the idle ratio pass on r19. CI (`.ci/run`, with an empty HOME)
-passed on the new machine on clean clones of commit 5fb2a9c (21 min 8 s,
-while r21 was routing) and of commit e075c0b (24 min 25 s, exit 0, beside a
-router run), the last commit that changes more than records and this file.
+The design is **not signed off**. s15 gives SIGNOFF OPEN: every check passes or is N/A except slack and clocks, whose misses stand in `signoff/pending`. On r23
+hold misses by 3.1 ps at FF in the functional mode (9 endpoints) and by
+5.9 ps in the shift mode (30 endpoints) after the ECO's routing round,
+whose estimate before routing was -1.6 ps at FF, and a port register of
+`clk` is clocked 66.0 ps after the mean register arrival at SS against
+45.5 ps, after the ECO's 26 clock-pin moves. Both were met on
+release 1.0's layout (s12, s13) and are the next work: a hold and port-skew
+ECO on r23's routed database. Of the project's own checks, the
+position-only power ratio misses after three recorded attempts and stands
+in `signoff/pending`; scan shift, four-state simulation, floorplan,
+gating, SLVT share and the idle ratio pass on r23. CI (`.ci/run`, with an
+empty HOME) passed on a clean clone of commit d4ce62e in 17 min 59 s,
+beside r23's detailed routing; the later commits change documents,
+records, `views/` and `runs/signoff.csv`, which CI does not read.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | setup +8.7 ps at SS, +172.6 ps at TT, +248.6 ps at FF, extracted, both modes (r19); worst +8.5 ps on r20 | s12, s13 |
-| hold, SS and FF | no violation | +0.3 ps at FF, +8.3 ps at TT, +21.0 ps at SS, both modes (r19); worst +0.8 ps on r20 | s12, s13 |
-| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s12 |
-| full-load throughput | at least 0.95 words per lane cycle | 1.0000 (0.9921 with release 1.0's RTL, s12) | bench `test=full_load`, commit 3fda1fe |
-| wide block | at least 0.95 words per lane cycle | 1.0000 (0.9924 in s12) | bench `test=wide`, commit 3fda1fe |
-| short blocks | one beat per cycle where the Rate conditions hold, at least 0.95 | 1.0000 on four-beat blocks (0.8899 with release 1.0's block buffers) | bench `test=wide`, short case, commit 3fda1fe |
-| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, commit 3fda1fe and s12 |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | commit 3fda1fe and s12 |
-| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; this RTL fills 55.7% of it, 66.5% after the tree, repair and the ECO | r19, s12 |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r19 |
-| cells | about 50,000 placed | 49,572 synthesized, 59,144 placed with tree, repair, hold and ECO cells | s12 |
-| scan | full scan on 16 chains | 16 chains of 1,033 and 1,034 flops, 4 lockup latches; shift simulation passes on every chain | r19 |
-| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 47.9 ps; port skew 38.0 ps at SS (limit 45.5 ps) | s12 |
-| clock gating | at least 90% of flops gated | 99.1% | r19 |
-| SLVT share | at most 32% of cells | 2.6% (1,553 cells), none on the clock | r19 |
-| idle power | within 15% of full load | 12.0% at SS (TT 8.2%), routed | r19 |
-| position-only power | within 35% of full load | 48.6% at SS (TT 46.3%), routed; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r19, r15 |
-| static IR drop | within 3% per rail | 1.67% (10.5 mV) at SS | s12 |
-| routing, DRC, LVS | clean | router 0 violations; routing, DRC and LVS pass | r19, s12 |
-| electrical | Liberty slew limit 0.32 ns | r19: six pins on two repair-buffer nets, worst 0.3664 ns at SS; r20 with the ECO's slew split: no pin over the limit | s12, s13 |
-| signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s12 |
+| core clock | 1.1 GHz (909 ps) at SS | setup +12.5 ps at SS, +171.9 ps at TT, +251.5 ps at FF, extracted, both modes | s14, s15 |
+| hold, SS and FF | no violation | -3.1 ps at FF (functional, 9 endpoints), -5.9 ps at FF (shift, 30 endpoints), +10.2 ps at TT, +17.8 ps at SS: **open** | s14, s15 |
+| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s14, s15 |
+| full-load throughput | at least 0.95 words per lane cycle | 1.0000 | bench `test=full_load`, s15 |
+| wide block | at least 0.95 words per lane cycle | 1.0000 | bench `test=wide`, s15 |
+| short blocks | one beat per cycle where the Rate conditions hold, at least 0.95 | 1.0000 on four-beat blocks (0.8899 with the release of release 1.0, fault `late_release`) | bench `test=wide`, short case, s15 |
+| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s15 |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s15 |
+| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; 66.5% after the tree, repair and the ECO | s14 |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r23 |
+| cells | about 50,000 placed | 49,666 synthesized, 59,121 placed with tree, repair, hold and ECO cells | s14 |
+| scan | full scan on 16 chains | 16 chains of 1,033 to 1,035 flops, 3 lockup latches; shift simulation passes on every chain | r23 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 48.7 ps; port skew 66.0 ps at SS and 46.0 ps at TT (limit 45.5 ps): **open** | s14, s15 |
+| clock gating | at least 90% of flops gated | 99.1% | r23 |
+| SLVT share | at most 32% of cells | 1.4% (806 cells), none on the clock | r23 |
+| idle power | within 15% of full load | 12.3% at SS (TT 8.3%), routed | r23 |
+| position-only power | within 35% of full load | 48.7% at SS (TT 46.2%), routed; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r23, r15 |
+| static IR drop | within 3% per rail | 1.74% (10.9 mV) at SS | s14, s15 |
+| routing, DRC, LVS | clean | router 0 violations; routing, DRC and LVS pass | r23, s14, s15 |
+| electrical | Liberty slew limit 0.32 ns | no pin over the limit, worst 0.3188 ns at SS | s14, s15 |
+| signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s15 |
 
-Open items are listed in `signoff/pending` and runs/r19_full_reroute.rst.
+Open items are listed in `signoff/pending` and runs/r23_buffer_release.rst.
 The mutant check on commit 3fda1fe passes its bars (29 of 30 and 19 of 20
 caught), but two mutants survive. Each adds clock pulses and changes no
 port in any cycle of the bench's runs, so the port-only bench has no test
