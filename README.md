@@ -59,7 +59,7 @@ in `signoff/pending`; scan shift, four-state simulation, floorplan,
 gating, SLVT share and the idle ratio pass on r23. CI (`.ci/run`, with an
 empty HOME) passed on a clean clone of commit d4ce62e in 17 min 59 s,
 beside r23's detailed routing; the later commits change documents,
-records, `views/` and `runs/signoff.csv`, which CI does not read.
+records, `views/`, `runs/signoff.csv` and `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
