@@ -116,7 +116,9 @@ global_route -start_incremental
 source [file join [file dirname [info script]] eco_clock.tcl]
 set clock_moves 0
 if { ![info exists ::env(VSD_ECO_PORT_SKEW)] || $::env(VSD_ECO_PORT_SKEW) } {
-  set clock_moves [eco_port_skew clk {scan_en scan_mode} 38 24 10 50]
+  foreach clock {clk cfg_clk} {
+    incr clock_moves [eco_port_skew $clock {scan_en scan_mode} 10 50]
+  }
   source $::env(VSD_FUNC_SDC)
 }
 set clock_fixes [eco_clock_slew 55]

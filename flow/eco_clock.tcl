@@ -2,7 +2,7 @@
 
 # The tree builder balanced each gated branch with a chain of delay buffers, and the port
 # registers of the input, reference and output streams came out 65 to 95 ps after the mean
-# register arrival (s10 on r16), where the specification allows 5% of the period. We move the
+# register arrival (s10 on r16), where the specification allows 5% of the period. The stage moves the
 # clock input of a branch that holds late port registers up its own chain, never across a clock
 # gate, and remove the buffers that are left without loads. Hold repair then covers the paths
 # that start in the moved branches.
@@ -79,8 +79,14 @@ proc eco_sinks {iterm} {
   return $sinks
 }
 
-# Port registers of a clock and the mean arrival at its registers
-# A path under set_max_delay ignores clock latency, so it is left out, as sign-off does.
+# Port registers of a clock and their latencies
+# Sign-off judges every register on a path from an input or to an output that is not under
+# set_max_delay (which ignores clock latency): each endpoint of a path from an input, and each
+# start of any path to an output, not only the worst one. Its mean and each register's latency
+# come from the measure that the constraints use for the port budgets (/opt/signoff/sdc.tcl):
+# midway between early and late arrival, at each loaded corner, over every register clock pin
+# but the macros'. On r23 this set and measure gave sign-off's figures at SS on the final
+# database: 466 port registers of clk, 161 more than 45.5 ps from a mean of 503.2 ps.
 proc eco_port_registers {clock_name held} {
   foreach clock [all_clocks] {
     lappend held {*}[lmap source [get_property $clock sources] { get_name $source }]
@@ -90,66 +96,99 @@ proc eco_port_registers {clock_name held} {
     set port
   }]
   set registers {}
-  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
       -endpoint_path_count 1] {
     if {![$end is_path_delay] && [get_name [get_property $end endpoint_clock]] eq $clock_name} {
       dict set registers [get_full_name [get_property $end endpoint_clock_pin]] \
         [get_property $end endpoint_clock_pin]
     }
   }
-  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1] {
-    if {[$end is_path_delay] || [get_name [get_property $end startpoint_clock]] ne $clock_name} {
-      continue
-    }
-    set start [get_property $end startpoint]
-    if {[get_property $start is_port]} {
-      continue
-    }
-    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
-      if {[get_property $pin is_register_clock]} {
-        dict set registers [get_full_name $pin] $pin
+  foreach output [all_outputs] {
+    foreach end [find_timing_paths -to $output -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+      if {[$end is_path_delay] || [get_name [get_property $end startpoint_clock]] ne $clock_name} {
+        continue
+      }
+      set start [get_property $end startpoint]
+      if {[get_property $start is_port]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+        if {[get_property $pin is_register_clock]} {
+          dict set registers [get_full_name $pin] $pin
+        }
       }
     }
   }
   return $registers
 }
-proc eco_mean_arrival {clock_name} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock_name -clock_pins] {
-    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-    if {[eco_is_flop $master]} {
-      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$sum / $count}]
-}
-proc eco_deviations {registers mean} {
+
+# {corner mean} and {register {corner deviation}} in ps, from sign-off's measure
+proc eco_port_state {clock_name registers} {
+  lassign [::clock_arrival::measure $clock_name] name latencies means
+  set means [dict map {corner seconds} $means { expr {$seconds * 1e12} }]
   set deviations {}
   dict for {name pin} $registers {
-    dict set deviations $name [expr {[get_property $pin arrival_max_rise] - $mean}]
+    if {![dict exists $latencies $pin]} {
+      error "eco: port register $name has no clock latency in the measure"
+    }
+    dict for {corner seconds} [dict get $latencies $pin] {
+      dict set deviations $name $corner [expr {$seconds * 1e12 - [dict get $means $corner]}]
+    }
   }
-  return $deviations
+  return [list $means $deviations]
+}
+
+# The deviation of largest size over the corners, with its sign
+proc eco_worst_deviation {corners} {
+  set worst 0.0
+  foreach value [dict values $corners] {
+    if {abs($value) > abs($worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+proc eco_port_summary {clock_name means deviations limit} {
+  set values [lmap name [dict keys $deviations] { eco_worst_deviation [dict get $deviations $name] }]
+  set over [llength [lmap value $values { if {abs($value) <= $limit} continue; set value }]]
+  return [format "mean %s, %d port registers, %+.1f to %+.1f ps, %d over %.2f ps" \
+    [join [lmap {corner mean} $means { format "%.1f ps %s" $mean $corner }] ", "] \
+    [dict size $deviations] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+    $over $limit]
 }
 
 # Port register moves
-# For each late port register, every pin on its clock path may move to a net further up, as
-# long as no clock gate lies between, the new driver is within reach and every port register
-# below the pin lands inside the band. The move with the fewest registers below it wins.
-proc eco_port_skew {clock_name held late band centre reach} {
+# The limit is 5% of the period. A port register later than the limit less the margin may
+# move: every pin on its clock path may move to a net further up, as long as no clock gate
+# lies between, the new driver is within reach and every port register below the pin lands
+# within the limit less the margin at every loaded corner. The move with the fewest registers
+# below it wins. A net takes at most two moved pins, since the moved pins' wires are not
+# extracted until the routing round and each one loads the new driver: on r23, 16 leaf
+# buffers moved to one net came out 80 ps later than estimated. Registers earlier than
+# the band cannot be moved up their branch and are reported.
+proc eco_port_skew {clock_name held margin reach} {
   set block [ord::get_db_block]
+  set period [get_property [get_clocks $clock_name] period]
+  set limit [expr {0.05 * $period}]
+  set band [expr {$limit - $margin}]
   set registers [eco_port_registers $clock_name $held]
-  set mean [eco_mean_arrival $clock_name]
-  set deviations [eco_deviations $registers $mean]
-  set worst [tcl::mathfunc::max {*}[dict values $deviations]]
-  puts [format "ECO: clock %s, mean register arrival %.1f ps, %d port registers, latest %+.1f ps" \
-    $clock_name $mean [dict size $deviations] $worst]
+  lassign [eco_port_state $clock_name $registers] means deviations
+  puts "ECO: clock $clock_name, limit [format %.2f $limit] ps, before the moves:\
+    [eco_port_summary $clock_name $means $deviations $limit]"
+  set slow_corner [lindex [lsort -stride 2 -index 1 -real -decreasing $means] 0]
+  set slow_mean [dict get $means $slow_corner]
   set done {}
+  set taken {}
   set moves {}
   foreach name [lsort [dict keys $deviations]] {
-    if {[dict get $deviations $name] <= $late || [dict exists $done $name]} {
+    set worst [eco_worst_deviation [dict get $deviations $name]]
+    if {$worst < -$band} {
+      puts [format "ECO: port register %s at %+.1f ps is early, left as it is" $name $worst]
+      continue
+    }
+    if {$worst <= $band || [dict exists $done $name]} {
       continue
     }
     set path [eco_clock_path [sta::sta_to_db_pin [dict get $registers $name]]]
@@ -160,7 +199,7 @@ proc eco_port_skew {clock_name held late band centre reach} {
       set names [lmap sink $sinks { get_full_name [eco_sta_pin $sink] }]
       set ports [lmap sink_name $names {
         if {![dict exists $deviations $sink_name]} continue
-        dict get $deviations $sink_name
+        set sink_name
       }]
       if {[llength [lmap sink_name $names { if {![dict exists $done $sink_name]} continue; set sink_name }]]} {
         continue
@@ -176,18 +215,26 @@ proc eco_port_skew {clock_name held late band centre reach} {
         if {$new_driver eq ""} {
           break
         }
+        if {[dict exists $taken [$new_net getName]] && [dict get $taken [$new_net getName]] >= 2} {
+          continue
+        }
+        # The shift is read at the slow corner's late arrival and scaled to each corner's mean.
         set shift [expr {$pin_arrival - $new_arrival}]
         lassign [[$new_driver getInst] getLocation] new_x new_y
         set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / 1000.0}]
-        set after [lmap value $ports { expr {$value - $shift} }]
-        set spread [tcl::mathfunc::max {*}[lmap value $after { expr {abs($value - $centre)} }]]
-        set outside [tcl::mathfunc::max {*}[lmap value $after { expr {abs($value)} }]]
+        set outside 0.0
+        foreach sink_name $ports {
+          dict for {corner value} [dict get $deviations $sink_name] {
+            set moved [expr {$value - $shift * [dict get $means $corner] / $slow_mean}]
+            set outside [expr {max($outside, abs($moved))}]
+          }
+        }
         if {$outside > $band || $distance > $reach} {
           continue
         }
-        set cost [list [llength $sinks] $spread]
+        set cost [list [llength $sinks] $outside]
         if {$best eq "" || [lindex $cost 0] < [lindex $best 0 0]
-            || ([lindex $cost 0] == [lindex $best 0 0] && $spread < [lindex $best 0 1])} {
+            || ([lindex $cost 0] == [lindex $best 0 0] && $outside < [lindex $best 0 1])} {
           set bypassed [lmap step [lrange $path $low [expr {$high - 1}]] {
             [lindex $step 2] getInst
           }]
@@ -196,16 +243,16 @@ proc eco_port_skew {clock_name held late band centre reach} {
       }
     }
     if {$best eq ""} {
-      puts [format "ECO: no move for %s at %+.1f ps" $name [dict get $deviations $name]]
+      puts [format "ECO: no move for %s at %+.1f ps" $name $worst]
       continue
     }
     lassign $best cost pin new_net shift names distance bypassed
     foreach sink_name $names {
       dict set done $sink_name 1
     }
+    dict incr taken [$new_net getName]
     lappend moves [list $pin $new_net $shift [llength $names] $distance $bypassed]
   }
-
   # Moves, then the buffers left without loads
   foreach move $moves {
     lassign $move pin new_net shift count distance
@@ -242,12 +289,11 @@ proc eco_port_skew {clock_name held late band centre reach} {
     }
   }
 
-  set mean [eco_mean_arrival $clock_name]
-  set deviations [eco_deviations $registers $mean]
-  set values [dict values $deviations]
-  puts [format "ECO: clock %s after %d moves and %d buffers removed: mean %.1f ps, port registers %+.1f to %+.1f ps" \
-    $clock_name [llength $moves] $removed $mean [tcl::mathfunc::min {*}$values] \
-    [tcl::mathfunc::max {*}$values]]
+  # The moved pins' nets have no extracted wires until the routing round, so these figures are
+  # estimates; the stage after the routing round reads them on extracted wires.
+  lassign [eco_port_state $clock_name $registers] means deviations
+  puts "ECO: clock $clock_name after [llength $moves] moves and $removed buffers removed, before routing:\
+    [eco_port_summary $clock_name $means $deviations $limit]"
   return [llength $moves]
 }
 
