@@ -20,8 +20,11 @@ ORFS = env -u MAKEFLAGS -u MFLAGS TMPDIR=/tmp $(MAKE) --no-print-directory -C $(
 # where the stock final stage runs.
 ECO_VARIANT ?= eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(ECO_VARIANT)
-# The threshold-voltage stage after it, and the final stage, work in a variant of their own.
-FINAL_VARIANT ?= eco_vt
+# The threshold-voltage stage after it works in a variant of its own, and so do the stage that
+# mends port skew and hold on its extracted wires and the final stage after that.
+VT_VARIANT ?= eco_vt
+VT_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(VT_VARIANT)
+FINAL_VARIANT ?= eco_post
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(FINAL_VARIANT)
 
 # Stage inputs
@@ -41,6 +44,8 @@ ROUTE_INPUTS =
 ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_clock.tcl eco_shift.tcl eco_slew.tcl eco_swaps.tcl) \
   $(FLOW_ROOT)/constraints/vsd_shift.sdc
 ECO_VT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_vt.tcl eco_swaps.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
+ECO_POST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_post.tcl eco_post_round.tcl eco_route_nets.tcl eco_clock.tcl eco_swaps.tcl eco_extract.tcl eco_shift.tcl) \
+  $(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_ROOT)/constraints/vsd_shift.sdc
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Stage hashes
@@ -58,7 +63,8 @@ GRT_HASH := $(call flow_hash,grt $(CTS_HASH) $(call config_before,Final report),
 ROUTE_HASH := $(call flow_hash,route $(GRT_HASH),$(ROUTE_INPUTS))
 ECO_HASH := $(call flow_hash,eco $(ROUTE_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(ECO_INPUTS))
 ECO_VT_HASH := $(call flow_hash,eco_vt $(ECO_HASH),$(ECO_VT_INPUTS))
-FINAL_HASH := $(call flow_hash,final $(ECO_VT_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
+ECO_POST_HASH := $(call flow_hash,eco_post $(ECO_VT_HASH),$(ECO_POST_INPUTS))
+FINAL_HASH := $(call flow_hash,final $(ECO_POST_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
 
 # $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets, $(5) variant
 # when not FLOW_VARIANT (a later FLOW_VARIANT among the targets then passes it to ORFS)
@@ -81,7 +87,7 @@ GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan gpl place cts grt route eco eco-vt final clean-flow gpl-check floorplan-check
+.PHONY: synth floorplan gpl place cts grt route eco eco-vt eco-post final clean-flow gpl-check floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_HASH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -114,11 +120,18 @@ eco: route
 # Threshold-voltage rules and the last hold misses by same-footprint swaps on the ECO's routed
 # database (flow/eco_vt.tcl), so nothing is routed again
 eco-vt: eco
-	$(call flow_stage,eco_vt,$(ECO_VT_HASH),5_route.odb,FLOW_VARIANT=$(FINAL_VARIANT) run \
+	$(call flow_stage,eco_vt,$(ECO_VT_HASH),5_route.odb,FLOW_VARIANT=$(VT_VARIANT) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt \
-	  VSD_ECO_ODB=$(ECO_RESULTS)/5_route.odb VSD_ECO_SPEF=$(FLOW_WORK)/objects/asap7/vsd/$(ECO_VARIANT)/5_4_eco.spef,$(FINAL_VARIANT))
+	  VSD_ECO_ODB=$(ECO_RESULTS)/5_route.odb VSD_ECO_SPEF=$(FLOW_WORK)/objects/asap7/vsd/$(ECO_VARIANT)/5_4_eco.spef,$(VT_VARIANT))
 
-final: eco-vt
+# Port skew and hold on the extracted wires of the swapped database (flow/eco_post.tcl): clock
+# moves and hold cells, whose own nets alone are routed, in rounds of extraction and timing
+eco-post: eco-vt
+	$(call flow_stage,eco_post,$(ECO_POST_HASH),5_route.odb,FLOW_VARIANT=$(FINAL_VARIANT) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_post.tcl RUN_LOG_NAME_STEM=5_6_eco_post \
+	  VSD_ECO_ODB=$(VT_RESULTS)/5_route.odb,$(FINAL_VARIANT))
+
+final: eco-post
 	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,FLOW_VARIANT=$(FINAL_VARIANT) do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report do-gds,$(FINAL_VARIANT))
 

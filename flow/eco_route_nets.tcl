@@ -1,0 +1,132 @@
+# Routing of named nets on a routed block, every other wire kept as it is
+
+# Started on a routed database, the detailed router works over the whole die again from every
+# guide (runs/r17_eco_routing.rst), which moves hold on untouched paths by several picoseconds
+# (r23: -1.6 ps at FF before the ECO's routing round, -5.9 ps after it). Here every other routed
+# signal net and its instance pins are made special for the time of the route, with a copy of its wire as special
+# wires, so that the global and detailed routers see it as a fixed obstruction and route only
+# the named nets. The other nets lose their guides. The copies are then removed and the nets made regular again; their wires
+# are compared before and after, and any difference stops the stage.
+
+# The shapes of a wire as special boxes
+proc eco_wire_to_swire {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set count 0
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia]} {
+        set point [odb::dbWirePathShape_point_get $shape]
+        set via [$box getTechVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$box getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# A fingerprint of a wire: its length and its number of entries
+proc eco_wire_print {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return [list [$wire length] [$wire count]]
+}
+
+# Route the named nets; route_args are the detailed router's arguments.
+proc eco_route_nets {names route_args} {
+  set block [ord::get_db_block]
+  set targets [dict create]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name to be routed is not in the design"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    dict set targets $name $net
+  }
+
+  # Every other routed signal net becomes a fixed obstruction.
+  set held {}
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [dict exists $targets [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    dict set held [$net getName] [list $net [eco_wire_print $net]]
+    incr shapes [eco_wire_to_swire $net]
+    set pins [list [$net getITerms] {}]
+    set wire [$net getWire]
+    $wire detach
+    dict lappend held [$net getName] $pins $wire
+    foreach iterm [lindex $pins 0] {
+      $iterm disconnect
+    }
+    foreach bterm [lindex $pins 1] {
+      $bterm disconnect
+    }
+    $net setSpecial
+  }
+  # The detailed router reads the guides of special nets too and stops where they no longer
+  # meet the pins (DRT-0218), so only the named nets keep guides, which global routing writes.
+  foreach net [$block getNets] {
+    if {![dict exists $targets [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  puts "ECO: routing [dict size $targets] nets, [dict size $held] routed nets held as fixed shapes ($shapes shapes)"
+
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -allow_congestion -verbose
+  detailed_route {*}$route_args
+
+  # The held nets again as they were
+  set changed 0
+  dict for {name entry} $held {
+    lassign $entry net print pins wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm [lindex $pins 0] {
+      $iterm connect $net
+    }
+    foreach bterm [lindex $pins 1] {
+      $bterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      error "eco: held net [$net getName] has a new wire"
+    }
+    $wire attach $net
+    if {[eco_wire_print $net] ne $print} {
+      puts "ECO: held net $name changed: $print to [eco_wire_print $net]"
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "eco: $changed held nets changed while the named nets were routed"
+  }
+  dict for {name net} $targets {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco: net $name was not routed"
+    }
+  }
+  return [dict size $targets]
+}
