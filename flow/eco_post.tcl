@@ -8,7 +8,7 @@
 # (flow/eco_swaps.tcl), which needs no routing, and then edits:
 # 1. Port skew of both clocks is measured as sign-off does (flow/eco_clock.tcl). Late port
 #    registers move up their clock branches; the moves that bring the most late port registers
-#    within the band are taken first.
+#    within the band are taken first. An early port register gets a clock buffer of its own.
 # 2. Hold is timed at both corners in the functional mode, and in the shift mode in a session of
 #    its own (flow/eco_shift.tcl). Each endpoint within the margin gets a hold cell at its pin,
 #    or at the input of the output buffer for a port, where its setup allows.

@@ -74,12 +74,13 @@ proc port_moves {clock_name band} {
   set slow_corner [lindex [lsort -stride 2 -index 1 -real -decreasing $means] 0]
   set slow_mean [dict get $means $slow_corner]
   set late {}
+  set early {}
   dict for {name corners} $deviations {
     set worst [eco_worst_deviation $corners]
     if {$worst > $band} {
       dict set late $name $worst
     } elseif {$worst < -$band} {
-      puts [format "ECO-POST: port register %s at %+.1f ps is early, left as it is" $name $worst]
+      dict set early $name $worst
     }
   }
   set candidates {}
@@ -197,6 +198,24 @@ proc port_moves {clock_name band} {
         set progress 1
       }
     }
+  }
+
+  # An early port register cannot move up its branch: it gets a clock buffer of its own at its
+  # clock pin, which delays it by about 20 ps at SS.
+  global clock_buffers
+  dict for {name worst} $early {
+    set pin [dict get $registers $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] 1
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] \
+      -net $net -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_post_clkdelay_$clock_buffers -net_name eco_post_clkdelaynet_$clock_buffers
+    set new_net [$iterm getNet]
+    dict set nets [$new_net getName] 1
+    puts [format "ECO-POST: port register %s at %+.1f ps is early, clock buffer on %s" $name $worst [$new_net getName]]
+    incr clock_buffers
   }
   return [dict keys $nets]
 }
@@ -354,6 +373,7 @@ proc figures {} {
 
 
 set hold_count [expr {$round * 1000}]
+set clock_buffers [expr {$round * 1000}]
 remove_fillers
 extract_and_time
 puts "ECO-POST: round $round, before its edits: [figures]"
