@@ -9,6 +9,7 @@
 # 1. Port skew of both clocks is measured as sign-off does (flow/eco_clock.tcl). Late port
 #    registers move up their clock branches; the moves that bring the most late port registers
 #    within the band are taken first. An early port register gets a clock buffer of its own.
+# Each round also gives the driver of a pin within 2% of the slew limit a larger twin.
 # 2. Hold is timed at both corners in the functional mode, and in the shift mode in a session of
 #    its own (flow/eco_shift.tcl). Each endpoint within the margin gets a hold cell at its pin,
 #    or at the input of the output buffer for a port, where its setup allows.

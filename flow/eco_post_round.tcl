@@ -300,12 +300,74 @@ proc hold_cells {ends} {
   return [dict keys $nets]
 }
 
-# New cells into place, every other cell where it is
-proc place_new {names_before} {
+# Slew: the driver of a pin within the margin of the slew limit takes a larger twin of its
+# kind (a hold cell HB4xp67, a buffer the next drive up), placed anew, with its nets routed
+# again. The ECO's shift-mode hold cells for macro pins stand at the macro's origin, and on r24
+# one of them, an HB1xp67, drove 332.6 ps at SS into its pin (limit 320 ps), where the SLVT twin
+# that the swaps give it was not enough. Returns {nets cells}.
+proc slew_fixes {margin} {
+  set block [ord::get_db_block]
+  set limit [sta::max_slew_check_limit]
+  if { ![string is double -strict $limit] || $limit <= 0 } {
+    error "eco_post: no slew limit ($limit)"
+  }
+  set_max_transition [expr {$limit * (1.0 - $margin)}] [current_design]
+  set drivers {}
+  foreach line [report_lines {report_check_types -max_slew -violators}] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew] } {
+      continue
+    }
+    set iterm [db_iterm $pin_name]
+    if { $iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    if { [[$iterm getNet] getSigType] eq "CLOCK" } {
+      puts "ECO-POST: slew $slew ps at $pin_name on a clock net, left as it is"
+      continue
+    }
+    set driver [expr {[$iterm isOutputSignal] ? [$iterm getInst] : [pin_driver $iterm]}]
+    if { $driver ne "" } {
+      dict set drivers [$driver getName] $slew
+    }
+  }
+  set_max_transition $limit [current_design]
+  set nets {}
+  set cells {}
+  dict for {name slew} $drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    set larger ""
+    if { [regexp {^HB[123]xp67_(ASAP7_75t_\w+)$} $master -> flavour] } {
+      set larger HB4xp67_$flavour
+    } elseif { [regexp {^BUFx(2|3|4|4f|5)_(ASAP7_75t_\w+)$} $master -> size flavour] } {
+      set larger [dict get {2 BUFx4 3 BUFx4f 4 BUFx6f 4f BUFx6f 5 BUFx6f} $size]_$flavour
+    } elseif { [regexp {^BUFx6f_(ASAP7_75t_\w+)$} $master -> flavour] } {
+      set larger BUFx8_$flavour
+    }
+    set larger_master [expr {$larger eq "" ? "NULL" : [[ord::get_db] findMaster $larger]}]
+    if { $larger_master eq "NULL" } {
+      puts "ECO-POST: slew $slew ps from $name ($master), no larger twin, left as it is"
+      continue
+    }
+    $inst swapMaster $larger_master
+    puts "ECO-POST: slew $slew ps from $name, $master to $larger"
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND} } {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+    dict set cells $name 1
+  }
+  return [list [dict keys $nets] $cells]
+}
+
+# New cells into place, and the cells named in free; every other cell where it is
+proc place_new {names_before {free {}}} {
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $names_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $names_before [$inst getName]] && ![dict exists $free [$inst getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -384,6 +446,7 @@ set swaps [dict size [vt_swaps]]
 puts "ECO-POST: round $round, $swaps threshold-voltage swaps: [figures]"
 set names_before [cell_names]
 set pins_before [net_pins]
+lassign [slew_fixes 0.02] slew_nets slew_cells
 set nets {}
 set kind ""
 set misses [port_misses $port_margin]
@@ -401,6 +464,10 @@ if {![llength $nets]} {
     set kind hold
   }
 }
+if {[llength $slew_nets]} {
+  lappend nets {*}$slew_nets
+  set kind [string trim "$kind slew"]
+}
 set status [open $::env(VSD_POST_STATUS) w]
 if {![llength $nets]} {
   if {$swaps} {
@@ -410,8 +477,8 @@ if {![llength $nets]} {
   close $status
   exit 0
 }
-place_new $names_before
-set count [eco_route_nets [changed_nets $pins_before] $route_args]
+place_new $names_before $slew_cells
+set count [eco_route_nets [lsort -unique [concat [changed_nets $pins_before] $slew_nets]] $route_args]
 write_db $::env(VSD_POST_OUT)
-puts $status "edited $kind $count $swaps"
+puts $status "edited [join $kind +] $count $swaps"
 close $status
