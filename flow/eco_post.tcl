@@ -18,13 +18,14 @@
 # and times the database that the round before it left, and makes one kind of edit, port moves
 # while a port register lies outside 5% of the period less 3 ps and a move is found, else hold
 # cells at the endpoints within 2 ps. The stage ends when a round finds nothing to edit, or after
-# six rounds. The last database is extracted, timed, filled and written, and what is left is
+# eight rounds. The router's violations with held nets are routed again, both sides, in the next
+# round. The last database is extracted, timed, filled and written, and what is left is
 # reported; sign-off judges it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set here [file dirname [info script]]
 set start [clock seconds]
-set rounds 6
+set rounds 8
 set ::env(VSD_POST_PORT_MARGIN) 3.0
 set ::env(VSD_POST_HOLD_MARGIN) 2.0
 
@@ -32,18 +33,24 @@ set ::env(VSD_POST_HOLD_MARGIN) 2.0
 set current $::env(VSD_ECO_ODB)
 set log {}
 set status_file $::env(OBJECTS_DIR)/5_6_eco_post_status.txt
+set reroute_file $::env(OBJECTS_DIR)/5_6_eco_post_reroute_none.txt
+file delete $reroute_file
+set violations 0
 for {set round 0} {$round < $rounds} {incr round} {
   set ::env(VSD_POST_IN) $current
   set ::env(VSD_POST_OUT) $::env(OBJECTS_DIR)/5_6_eco_post_$round.odb
   set ::env(VSD_POST_ROUND) $round
   set ::env(VSD_POST_STATUS) $status_file
-  file delete $status_file
+  set ::env(VSD_POST_REROUTE) $reroute_file
+  set reroute_file $::env(OBJECTS_DIR)/5_6_eco_post_reroute_$round.txt
+  set ::env(VSD_POST_REROUTE_OUT) $reroute_file
+  file delete $status_file $reroute_file
   exec openroad -no_init -no_splash -threads [ord::thread_count] -exit \
     [file join $here eco_post_round.tcl] >@ stdout 2>@ stderr
   set input [open $status_file r]
   set words [string trim [read $input]]
   close $input
-  lassign $words state kind count swaps
+  lassign $words state kind count swaps violations
   if {$swaps} {
     set current $::env(VSD_POST_OUT)
   }
@@ -51,7 +58,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     lappend log "round $round: $swaps threshold-voltage swaps, no edit left"
     break
   }
-  lappend log "round $round: $swaps threshold-voltage swaps, $kind, $count nets routed"
+  lappend log "round $round: $swaps threshold-voltage swaps, $kind, $count nets routed, $violations router violations left"
   set current $::env(VSD_POST_OUT)
 }
 
@@ -419,6 +426,7 @@ foreach clock_name [dict keys $final_misses] {
 }
 lappend summary "ECO-POST: port registers outside 5% of the period: $outside"
 lappend summary "ECO-POST: hold endpoints below 0 ps in either mode: [dict size $final_ends]"
+lappend summary "ECO-POST: router violations left by the last routing round: $violations"
 set status [open /proc/[pid]/status]
 regexp {VmHWM:\s+(\d+)} [read $status] -> peak
 close $status

@@ -1,8 +1,9 @@
 # One round of flow/eco_post.tcl, in a session of its own: the global router keeps state from
 # one call to the next in a session, and a second call left guides that missed the pins of the
 # nets it routed (DRT-0218). VSD_POST_IN is read; when a swap or an edit is made the result is
-# written to VSD_POST_OUT. VSD_POST_STATUS receives "edited KIND NETS SWAPS" or
-# "done none 0 SWAPS".
+# written to VSD_POST_OUT. VSD_POST_STATUS receives "edited KIND NETS SWAPS VIOLATIONS" or
+# "done none 0 SWAPS 0". The nets of the router's violations go to VSD_POST_REROUTE_OUT, and
+# those of the round before are read from VSD_POST_REROUTE.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -19,7 +20,6 @@ set round $::env(VSD_POST_ROUND)
 
 set port_margin $::env(VSD_POST_PORT_MARGIN)
 set hold_margin $::env(VSD_POST_HOLD_MARGIN)
-set setup_floor 40.0
 set reach 50
 set held {scan_en scan_mode}
 set work_odb $::env(OBJECTS_DIR)/5_6_eco_post_work.odb
@@ -260,7 +260,7 @@ proc hold_ends {margin} {
 
 # A hold cell at each endpoint that has the setup to carry it. Returns the nets to route.
 proc hold_cells {ends} {
-  global setup_floor hold_count
+  global hold_margin hold_count
   set block [ord::get_db_block]
   set nets {}
   dict for {name slack} $ends {
@@ -276,8 +276,23 @@ proc hold_cells {ends} {
     if {$pin eq "NULL" || $pin eq ""} {
       error "eco_post: hold endpoint $name has no pin to take a hold cell"
     }
+    # The hold cell by the deficit: at FF with a light load HB1xp67 to HB4xp67 delay about 10,
+    # 15, 22 and 29 ps (the kit's LVT Liberty), and each costs setup at SS of up to about 30, 45,
+    # 60 and 80 ps. The largest that the deficit needs and the setup allows is taken; a deficit
+    # beyond HB4xp67 is left to the next round.
     set setup [get_property $pin slack_max]
-    if {$setup < $setup_floor} {
+    set deficit [expr {$hold_margin - $slack}]
+    set cell ""
+    foreach {size covers cost} {1 8 30 2 13 45 3 19 60 4 1e9 80} {
+      if {$setup < $cost + 5} {
+        break
+      }
+      set cell HB${size}xp67_ASAP7_75t_L
+      if {$deficit <= $covers} {
+        break
+      }
+    }
+    if {$cell eq ""} {
       puts [format "ECO-POST: hold %.1f ps at %s, left as it is with %.1f ps of setup" $slack $name $setup]
       continue
     }
@@ -289,12 +304,12 @@ proc hold_cells {ends} {
       lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
     }
     set before [llength [$block getInsts]]
-    insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0] \
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] \
       -net $net -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name eco_post_hold_$hold_count -net_name eco_post_holdnet_$hold_count
     set new_net [[sta::sta_to_db_pin $pin] getNet]
     dict set nets [$new_net getName] 1
-    puts [format "ECO-POST: hold %.1f ps at %s, hold cell on %s" $slack $name [$new_net getName]]
+    puts [format "ECO-POST: hold %.1f ps at %s, %s on %s" $slack $name $cell [$new_net getName]]
     incr hold_count
   }
   return [dict keys $nets]
@@ -468,17 +483,37 @@ if {[llength $slew_nets]} {
   lappend nets {*}$slew_nets
   set kind [string trim "$kind slew"]
 }
+# Nets of the router's violations in the round before, whose held neighbours it could not move:
+# both sides are routed again.
+set reroute {}
+if {[file exists $::env(VSD_POST_REROUTE)]} {
+  set input [open $::env(VSD_POST_REROUTE) r]
+  foreach name [split [string trim [read $input]] "\n"] {
+    if {$name ne "" && [$block findNet $name] ne "NULL"} {
+      lappend reroute $name
+    }
+  }
+  close $input
+}
+if {[llength $reroute]} {
+  lappend nets {*}$reroute
+  set kind [string trim "$kind drc"]
+}
 set status [open $::env(VSD_POST_STATUS) w]
 if {![llength $nets]} {
   if {$swaps} {
     write_db $::env(VSD_POST_OUT)
   }
-  puts $status "done none 0 $swaps"
+  puts $status "done none 0 $swaps 0"
   close $status
   exit 0
 }
 place_new $names_before $slew_cells
-set count [eco_route_nets [lsort -unique [concat [changed_nets $pins_before] $slew_nets]] $route_args]
+lassign [eco_route_nets [lsort -unique [concat [changed_nets $pins_before] $slew_nets $reroute]] $route_args] \
+  count violations
 write_db $::env(VSD_POST_OUT)
-puts $status "edited [join $kind +] $count $swaps"
+set output [open $::env(VSD_POST_REROUTE_OUT) w]
+puts $output [join $violations "\n"]
+close $output
+puts $status "edited [join $kind +] $count $swaps [llength $violations]"
 close $status

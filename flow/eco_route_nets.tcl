@@ -45,7 +45,8 @@ proc eco_wire_print {net} {
   return [list [$wire length] [$wire count]]
 }
 
-# Route the named nets; route_args are the detailed router's arguments.
+# Route the named nets; route_args are the detailed router's arguments, with -output_drc.
+# Returns the number of nets routed and the nets of the violations that the router left.
 proc eco_route_nets {names route_args} {
   set block [ord::get_db_block]
   set targets [dict create]
@@ -128,5 +129,29 @@ proc eco_route_nets {names route_args} {
       error "eco: net $name was not routed"
     }
   }
-  return [dict size $targets]
+
+  # Violations that the router left, from its report: a held net cannot move out of the way, so
+  # the nets on both sides are returned for a route of their own.
+  set violations {}
+  set report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  if {![file exists $report]} {
+    error "eco: the detailed router wrote no report ($report)"
+  }
+  set input [open $report r]
+  set count 0
+  foreach line [split [read $input] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"} {
+          lappend violations $name
+        }
+      }
+    }
+  }
+  close $input
+  puts "ECO: the router left $count violations"
+  return [list [dict size $targets] [lsort -unique $violations]]
 }
