@@ -3,10 +3,32 @@
 # Started on a routed database, the detailed router works over the whole die again from every
 # guide (runs/r17_eco_routing.rst), which moves hold on untouched paths by several picoseconds
 # (r23: -1.6 ps at FF before the ECO's routing round, -5.9 ps after it). Here every other routed
-# signal net and its instance pins are made special for the time of the route, with a copy of its wire as special
-# wires, so that the global and detailed routers see it as a fixed obstruction and route only
-# the named nets. The other nets lose their guides. The copies are then removed and the nets made regular again; their wires
-# are compared before and after, and any difference stops the stage.
+# signal net is held for the time of the route: its wire is detached and copied as special
+# wires, with the router's patches from a DEF of the block, its instance pins are disconnected
+# and the net is made special, so that the global and detailed routers see it as a fixed
+# obstruction and route only the named nets. The other nets lose their guides. The wires are
+# then attached again, the pins connected and the copies removed, and each held net's wire is
+# compared with the one before by length and entry count; any difference stops the stage.
+
+set ::eco_route_dir [file dirname [file normalize [info script]]]
+
+# The router's patches of each routed net, {net {layer x1 y1 x2 y2 ...}}, read from a DEF of the
+# block (flow/def_patches.py), since the wire path iterator does not return them. Without them
+# the held copies lacked 110,335 small rectangles, and r24's routes met them with 50 corner
+# spacing and end-of-line violations in sign-off's routing check.
+proc eco_patches {def} {
+  write_def $def
+  set patches {}
+  foreach line [split [exec python3 [file join $::eco_route_dir def_patches.py] $def 2>@ stderr] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line net layer x1 y1 x2 y2
+    dict lappend patches $net [list $layer $x1 $y1 $x2 $y2]
+  }
+  file delete $def
+  return $patches
+}
 
 # The shapes of a wire as special boxes
 proc eco_wire_to_swire {net} {
@@ -62,7 +84,10 @@ proc eco_route_nets {names route_args} {
     dict set targets $name $net
   }
 
-  # Every other routed signal net becomes a fixed obstruction.
+  # Every other routed signal net becomes a fixed obstruction, patches included.
+  set report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  set patches [eco_patches [file rootname $report].def]
+  set tech [[ord::get_db] getTech]
   set held {}
   set shapes 0
   foreach net [$block getNets] {
@@ -72,6 +97,14 @@ proc eco_route_nets {names route_args} {
     }
     dict set held [$net getName] [list $net [eco_wire_print $net]]
     incr shapes [eco_wire_to_swire $net]
+    if {[dict exists $patches [$net getName]]} {
+      set swire [lindex [$net getSWires] 0]
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        incr shapes
+      }
+    }
     set pins [list [$net getITerms] {}]
     set wire [$net getWire]
     $wire detach
@@ -133,7 +166,6 @@ proc eco_route_nets {names route_args} {
   # Violations that the router left, from its report: a held net cannot move out of the way, so
   # the nets on both sides are returned for a route of their own.
   set violations {}
-  set report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
   if {![file exists $report]} {
     error "eco: the detailed router wrote no report ($report)"
   }
