@@ -226,9 +226,10 @@ beat is dropped. Hold across the new tree level was not worked, because the
 plan gives no latency or skew for the gated branches, so it is left to
 sign-off timing at FF. There, s10 on r16 found -1.6 ps in the functional
 mode and -8.3 ps in the shift mode, on register-port crossings whose D-pin
-checks the flow's own timing had dropped. r19 mended them with hold cells in
-both modes and a routing round, and its eco-vt stage the last miss of
-0.3 ps; s12 meets hold in every mode and corner (runs/r19_full_reroute.rst).
+checks the flow's own timing had dropped. The eco-post stage puts hold
+cells on every endpoint within 2 ps in both modes on the extracted wires of
+the routed block, with only their own nets routed, and s17 on r25 meets
+hold in every mode and corner (runs/r24_post_route_eco.rst).
 
 .. list-table::
    :header-rows: 1

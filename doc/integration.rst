@@ -9,12 +9,10 @@ supply domain and two clocks. The ports, stream format and registers are
 specified in the interface document.
 
 Figures below name the run that gave them. The views in ``views/`` come
-from run r23, the layout of the current RTL, and its sign-off run s15. The
-block is not signed off. On r23 hold at FF, the port skew of ``clk`` and
-the position-only power ratio are open (``signoff/pending``). Layout,
-clock and power figures that no table gives to r23 come from run r19 and
-its sign-off run s12, the last layout of release 1.0's RTL, which releases
-a block buffer for output one cycle later. Release 1.0 (tag ``v1.0``)
+from run r25, the layout of the current RTL, and its sign-off run s17
+(runs/r24_post_route_eco.rst). The block is not signed off: on r25 sign-off's routing and DRC checks
+fail around the nets that the last ECO stage routed, and the
+position-only power ratio is open (``signoff/pending``). Release 1.0 (tag ``v1.0``)
 holds r16's views.
 
 Hand-off
@@ -93,15 +91,15 @@ The views assume the following:
   estimates.
 
 The views carry no internal path. The block's worst internal hold slack
-was small on release 1.0's layout, +0.3 ps at FF in s12 (r19) and +0.8 ps
-in s13 (r20), and is -3.1 ps in the functional mode on r23 (s15, open),
-although the flow repairs hold with a margin of 5 ps. The sign-off command's help on
-closing (section "asap7, at 20,000 cells and more") reports internal hold
-reading 4 to 6 ps worse in flat timing of a top level than in the block
-alone. A top level that times this block flat, with its netlist and SPEF,
-may therefore see internal hold misses of a few picoseconds that the block's
-own sign-off does not; that margin has not been built into the block, and
-no flat top-level timing was run here.
+is +2.2 ps at FF in both modes on r25 (s17): the eco-post stage puts
+hold cells on every endpoint within 2 ps on the extracted wires, and routes
+only their own nets. The sign-off command's help on closing (section
+"asap7, at 20,000 cells and more") reports internal hold reading 4 to 6 ps
+worse in flat timing of a top level than in the block alone. A top level
+that times this block flat, with its netlist and SPEF, may therefore see
+internal hold misses of a few picoseconds that the block's own sign-off
+does not; that margin has not been built into the block, and no flat
+top-level timing was run here.
 
 ``make views`` reads the LEF and every Liberty file back and holds the
 LEF's pins, straps and obstructions to the database. It then times the LEF
@@ -111,31 +109,31 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
-The views in ``views/`` come from the final r23 database (``6_final.odb``
-after the ECO and threshold-voltage stages, with the flow's SPEF). Each
-mode's SDC is resolved from every file that sign-off reads for it, so the
-functional SDC carries the 5 ns bound on ``scan_in`` into the ``cfg_clk``
-flops from ``vsd_func_scan.sdc``, and both read back alone to the same
-worst slack of every path group as those files at SS, TT and FF. On r23,
-``write_timing_model``'s setup and hold arcs equalled nominal flat timing
-of every port to 0.01 ps, and its clock-to-output arcs were 0.1 to 1.7 ps
-early. The table gives what setting the arcs from flat timing changed, and
-how the result compares.
+The views in ``views/`` come from the final r25 database (``6_final.odb``
+after the ECO, threshold-voltage and eco-post stages, with the flow's
+SPEF). Each mode's SDC is resolved from every file that sign-off reads for
+it, so the functional SDC carries the 5 ns bound on ``scan_in`` into the
+``cfg_clk`` flops from ``vsd_func_scan.sdc``, and both read back alone to
+the same worst slack of every path group as those files at SS, TT and FF.
+On r25, ``write_timing_model``'s setup and hold arcs equalled nominal flat
+timing of every port to 0.01 ps, and its clock-to-output arcs were 0.1 to
+1.6 ps early. The table gives what setting the arcs from flat timing changed,
+and how the result compares.
 
 ======  ============  ============  ===================  ==============  ==============
 Corner  OCV on setup  OCV on hold   Earliest clock to    Arcs compared   Worst
         arcs, ps      arcs, ps      output before the    in a top level  difference,
                                     latest, ps                           ps
 ======  ============  ============  ===================  ==============  ==============
-SS      24.4 to 43.8  25.1 to 43.6  18.9 to 154.3        80              0.00
-TT      18.1 to 31.9  18.6 to 31.0  13.0 to 111.0        80              0.00
-FF      14.4 to 25.1  14.8 to 23.9  9.6 to 86.1          80              0.00
+SS      24.5 to 41.9  25.2 to 42.4  18.9 to 169.5        80              0.00
+TT      18.1 to 29.7  18.6 to 30.0  13.1 to 117.3        80              0.00
+FF      14.5 to 22.8  14.9 to 23.0  9.7 to 88.3          80              0.00
 ======  ============  ============  ===================  ==============  ==============
 
 The input arcs agree by construction, so for them the comparison shows
 that the files are written and read as intended, with no derate of the top
 level applied to a check. The copy with the clock to output of
-``out_data[0]`` made 10% slower failed by 68.9 ps at SS (r23).
+``out_data[0]`` made 10% slower failed by 64.8 ps at SS (r25).
 
 Pins
 ----
@@ -191,23 +189,24 @@ LEF, so an M8 wire across the block must run between them.
 
 Static IR drop is held to 3% per rail at SS, that is 18.9 mV, for the
 block and the top level together. The block's own drop, with the supply fed
-at its M9 pins, was 1.67% (10.5 mV) in s12, with each two-port macro
-counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.33% (8.4 mV)
+at its M9 pins, is 1.74% (11.0 mV) on r25 (s17), with each two-port macro
+counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.26% (7.9 mV)
 for the top level's grid up to the straps.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.1 GHz and ``cfg_clk`` at 200 MHz, asynchronous to it. The
-block builds its own clock trees from the two pins. In r19 the registers of
-``clk`` were reached 499 ps after the pin at SS and 290 ps at FF on average,
-and those of ``cfg_clk`` 431 ps and 233 ps (s12). Port budgets count from the mean arrival of the clock
+block builds its own clock trees from the two pins. In r25 the registers of
+``clk`` are reached 503 ps after the pin at SS and 294 ps at FF on average,
+and those of ``cfg_clk`` 487 ps and 265 ps (s17). Port budgets count from the mean arrival of the clock
 at the block's port registers, and the resolved SDC names the register
-nearest that mean as the reference pin. Every port register is clocked
-within 38.0 ps of that mean at SS (s12), inside the specification's 5% of
-the period, after the ECO moved five late branches up their own delay
-chains (runs/r19_full_reroute.rst). The Liberty views carry each register's
-real arrival.
+nearest that mean as the reference pin. Every port register of ``clk`` is
+clocked within 38.1 ps of that mean at SS, 28.4 ps at TT and 23.1 ps at FF
+(s17), inside the specification's 5% of the period (45.5 ps), after the
+eco-post stage moved three late branches up their own chains and gave one
+early register a clock buffer of its own (runs/r24_post_route_eco.rst). The
+Liberty views carry each register's real arrival.
 
 ===========================================  ==========  ===========  =============================
 Ports                                        Direction   Clock        Budget outside the block, ps
@@ -280,9 +279,9 @@ Scan
 ----
 
 Full scan puts every flop on one of 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, with lockup latches where a chain changes clock. In r19
-that is 16,538 flops on chains of 1,033 and 1,034, with 4 lockup latches,
-and the shift simulation passes on every chain. The chains are stitched by
+``scan_out[15:0]``, with lockup latches where a chain changes clock. In r25
+that is 16,538 flops on chains of 1,033 to 1,035, with 3 lockup latches,
+and the shift simulation passes on every chain (``make own-checks``). The chains are stitched by
 location and clock gate, and the final netlist gives their order.
 
 =============  ===========  ===============================================
@@ -299,6 +298,8 @@ In shift mode the scan ports have a budget of 4 ns each way.
 Power
 -----
 
+The power ratios of r25 were still being read when this was written; the
+table is r19's, the last layout whose own checks were recorded in full.
 The figures are standard-cell power at SS with TT beside, read by
 ``scripts/power_ratio.sh`` on the final r19 database with the flow's
 extracted parasitics, and with each workload's activity from its gate-level

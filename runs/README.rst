@@ -32,6 +32,8 @@ holds the report lines behind its row.
    r21, "gated RTL, release 1.0, clean checkout on a new machine", "detailed route (reproduces r16); ECO repair as r20, stopped in its routing round", not timed, not timed, not timed, 0, "0 (router)", not recorded, r21_clean_run.rst
    r22, "gated RTL, release 1.0 (r21's global route)", "router iteration 0 only, extracted and timed, no ECO", "-54.1 (iteration-0 wires; -63.4 on r21's)", not recorded, "-12.7 at FF (iteration-0 wires)", 0, "29,536 (router, iteration 0)", not recorded, r22_route_trial.rst
    r23, "gated RTL, block-buffer release (f53727f), clean checkout", "GDS, ECO and eco-vt stages, views, whole sign-off (s14, s15)", "+12.5, extracted", 0, "-5.9 at FF (shift mode), extracted", 0, "0 (router), 0 (deck, sampled)", "15,241 (66%) at global route", r23_buffer_release.rst
+   r24, "gated RTL, block-buffer release, r23's route", "ECO, eco-vt and new eco-post stages, GDS, views, sign-off s16 stopped before its last checks", "+10.0, extracted (flow)", 0, "+2.2 at FF, extracted (flow)", 0, "50 (sign-off routing check, eco-post routes against held nets without their patches)", "15,278 (66%) after eco-post", r24_post_route_eco.rst
+   r25, "gated RTL, block-buffer release, r24's eco-vt database", "eco-post with the held nets' patches, GDS, views, whole sign-off (s17)", "+9.9, extracted", 0, "+2.2 at FF, extracted", 0, "0 (router), 65 (sign-off routing check), 9 (deck, sampled)", "15,278 (66%) after eco-post", r24_post_route_eco.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
@@ -46,5 +48,7 @@ sign-off s13. r21 is the same build on a new machine, in r21_clean_run.rst.
 r22, a route of one router iteration for the ECO's extraction, is in
 r22_route_trial.rst. r23, the layout of the RTL with the earlier
 block-buffer release, holds its sign-off runs s14 and s15 in
-r23_buffer_release.rst.
+r23_buffer_release.rst. r24, the ECO stages again on r23's route with the
+new eco-post stage, and r25, the same with the held nets' patches, share
+r24_post_route_eco.rst with their sign-off runs s16 and s17.
 The power estimate on the placed design is p01_placed_power.rst.

@@ -9,83 +9,82 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout (r23)](runs/img/r23_route.png)
+![routed layout (r25)](runs/img/r25_route.png)
 
-A block buffer is released for output in the cycle of its last row write
-(commits b3d5849 and f53727f), so a stream of short blocks leaves at one
-beat per cycle where the interface specification (Rate) says it should.
-The bench's short case, in the wide run, reads 1.0000 and fails below
-0.95, and the sign-off fault `late_release`, which releases a cycle later,
-must make that run fail. The hand-off SDC of each mode is resolved from
+A block buffer is released for output in the cycle of its last row write,
+so a stream of short blocks leaves at one beat per cycle where the
+interface specification (Rate) says it should; the bench's short case
+checks it in the wide run. The hand-off SDC of each mode is resolved from
 every constraint file that sign-off reads for that mode, and the read-back
 check holds it to those files at SS, TT and FF.
 
-The layout of this RTL is r23 (runs/r23_buffer_release.rst): `make
-signoff` from a clean clone of commit f53727f at 12 threads, 5 h from an
-empty build folder to the end of sign-off. Its sign-off s14 ran with the
-view scripts of that commit. The views were then rebuilt on r23's final
-database with the view scripts of commit a6e6a77, which resolve each
-SDC from the files that sign-off reads, and are the ones in `views/`;
-sign-off s15 ran on them from a checkout of that commit with the rebuilt
-views in place. The figures
-below come from s14 and s15 (the same database) and from `make
-own-checks` on r23, unless a row says otherwise. Release 1.0 (tag `v1.0`,
-design commit 9549114, sign-off s10) holds r16's views and figures, in
-runs/r16_release.rst. Release 1.0's RTL released a buffer a cycle later,
-and its last whole sign-off is s12 on r19 (runs/r19_full_reroute.rst).
+The layout is r25 (runs/r24_post_route_eco.rst). Synthesis to detailed
+routing are r23's, from a clean clone of commit f53727f, whose stage
+inputs equal the current files; the ECO and eco-vt stages ran at commit
+676443a and the eco-post and final stages at commit 610d2b8. The figures
+below come from sign-off run s17 on r25 (checkout 610d2b8 with r25's views
+in `views/`) and from `make own-checks` on the same database, unless a row
+says otherwise. Release 1.0 (tag `v1.0`, design commit 9549114, sign-off
+s10) holds r16's views and figures, in runs/r16_release.rst.
 
-The ECO stage (`flow/eco.tcl`) moves the late port registers up their clock
-branches, gives each clock net over the slew limit a BUFx12, splits each net
-with a load within 10% of the slew limit on the extracted wires by a buffer
-at the midpoint toward those loads (`flow/eco_slew.tcl`, since commit
-b27e371), repairs slew, setup and hold in both modes (371 hold buffers and
-59 shift-mode hold cells on r23), and then routes every signal net again
-from its global-route guide. Routing only the changed nets stopped on
-DRT-1231 at untouched pins in r17 and r18, while this round routed with no
-violation in r19 and r23. The threshold-voltage stage (`flow/eco_vt.tcl`)
-then works by same-footprint swaps only: it keeps clock cells and
-always-clocked registers off SLVT and mends hold within 2 ps.
+Three ECO stages follow detailed routing. The ECO stage (`flow/eco.tcl`)
+moves late port registers up their clock branches, judged by the measure
+that sign-off and the constraints use, gives each clock net over the slew
+limit a BUFx12, splits each net with a load within 10% of the slew limit
+(`flow/eco_slew.tcl`), repairs slew, setup and hold in both modes, and
+routes every signal net again from its guide. The threshold-voltage stage
+(`flow/eco_vt.tcl`) keeps clock cells and always-clocked registers off
+SLVT by same-footprint swaps. The eco-post stage (`flow/eco_post.tcl`)
+then works on extracted wires in rounds: same-footprint swaps, a larger
+twin for a driver near the slew limit, clock-pin moves and clock buffers
+until every port register lies within 5% of the period less 3 ps of the
+mean register arrival, and hold cells at every endpoint within 2 ps in
+either mode. Each round routes only the nets that it touched, with every
+other wire held as it is (`flow/eco_route_nets.tcl`), and the next round
+reads the result extracted.
 
-The design is **not signed off**. s15 gives SIGNOFF OPEN: every check passes or is N/A except slack and clocks, whose misses stand in `signoff/pending`. On r23
-hold misses by 3.1 ps at FF in the functional mode (9 endpoints) and by
-5.9 ps in the shift mode (30 endpoints) after the ECO's routing round,
-whose estimate before routing was -1.6 ps at FF, and a port register of
-`clk` is clocked 66.0 ps after the mean register arrival at SS against
-45.5 ps, after the ECO's 26 clock-pin moves. Both were met on
-release 1.0's layout (s12, s13) and are the next work: a hold and port-skew
-ECO on r23's routed database. Of the project's own checks, the
-position-only power ratio misses after three recorded attempts and stands
-in `signoff/pending`; scan shift, four-state simulation, floorplan,
-gating, SLVT share and the idle ratio pass on r23. CI (`.ci/run`, with an
-empty HOME) passed on a clean clone of commit d4ce62e in 17 min 59 s,
-beside r23's detailed routing; the later commits change documents,
-records, `views/`, `runs/signoff.csv` and `signoff/pending`.
+The design is **not signed off**. s17 gives SIGNOFF FAIL on two checks,
+routing (65 corner-spacing and end-of-line violations) and DRC (9
+corner-to-corner spacing markers on M2 and M3 in the sampled windows).
+Both lie around the nets that the eco-post stage routed while every other
+net was held as a fixed copy; the router reported none of them, and r23,
+whose ECO routed every net, had none. They stand in `signoff/pending`.
+Every other check passes: slack (no setup or hold miss at SS, TT or FF in
+either mode), clocks (port skew within 5% of the period at every corner),
+electrical, IR, power, equivalence, LVS, gate-level simulation, mutants
+and faults. Of the project's own checks on r25, scan shift, four-state simulation,
+floorplan, gating and SLVT share pass; the power ratios were still being
+read when this was written, and the position-only ratio stands in
+`signoff/pending` from r23. CI (`.ci/run`, with an empty
+HOME) passed on a clean clone of commit 610d2b8 in 881 s, beside r25's
+eco-post stage; the later commits change documents, records, `views/`,
+`runs/signoff.csv` and `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | setup +12.5 ps at SS, +171.9 ps at TT, +251.5 ps at FF, extracted, both modes | s14, s15 |
-| hold, SS and FF | no violation | -3.1 ps at FF (functional, 9 endpoints), -5.9 ps at FF (shift, 30 endpoints), +10.2 ps at TT, +17.8 ps at SS: **open** | s14, s15 |
-| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s14, s15 |
-| full-load throughput | at least 0.95 words per lane cycle | 1.0000 | bench `test=full_load`, s15 |
-| wide block | at least 0.95 words per lane cycle | 1.0000 | bench `test=wide`, s15 |
-| short blocks | one beat per cycle where the Rate conditions hold, at least 0.95 | 1.0000 on four-beat blocks (0.8899 with the release of release 1.0, fault `late_release`) | bench `test=wide`, short case, s15 |
-| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s15 |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s15 |
-| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; 66.5% after the tree, repair and the ECO | s14 |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r23 |
-| cells | about 50,000 placed | 49,666 synthesized, 59,121 placed with tree, repair, hold and ECO cells | s14 |
-| scan | full scan on 16 chains | 16 chains of 1,033 to 1,035 flops, 3 lockup latches; shift simulation passes on every chain | r23 |
-| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 48.7 ps; port skew 66.0 ps at SS and 46.0 ps at TT (limit 45.5 ps): **open** | s14, s15 |
-| clock gating | at least 90% of flops gated | 99.1% | r23 |
-| SLVT share | at most 32% of cells | 1.4% (806 cells), none on the clock | r23 |
-| idle power | within 15% of full load | 12.3% at SS (TT 8.3%), routed | r23 |
-| position-only power | within 35% of full load | 48.7% at SS (TT 46.2%), routed; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r23, r15 |
-| static IR drop | within 3% per rail | 1.74% (10.9 mV) at SS | s14, s15 |
-| routing, DRC, LVS | clean | router 0 violations; routing, DRC and LVS pass | r23, s14, s15 |
-| electrical | Liberty slew limit 0.32 ns | no pin over the limit, worst 0.3188 ns at SS | s14, s15 |
-| signoff | SIGNOFF PASS | SIGNOFF OPEN, not signed off | s15 |
+| core clock | 1.1 GHz (909 ps) at SS | setup +9.9 ps at SS, +153.3 ps at TT, +229.0 ps at FF, extracted, both modes | s17 |
+| hold, SS and FF | no violation | +2.2 ps at FF, +9.9 ps at TT, +17.5 ps at SS, both modes | s17 |
+| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s17 |
+| full-load throughput | at least 0.95 words per lane cycle | 1.0000 | bench `test=full_load`, s17 |
+| wide block | at least 0.95 words per lane cycle | 1.0000 | bench `test=wide`, s17 |
+| short blocks | one beat per cycle where the Rate conditions hold, at least 0.95 | 1.0000 on four-beat blocks (0.8899 with the release of release 1.0, fault `late_release`) | bench `test=wide`, short case, s17 |
+| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s17 |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s17 |
+| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; 66.5% after the tree, repair and the ECO stages | s17 |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r25 |
+| cells | about 50,000 placed | 49,666 synthesized, 59,159 placed with tree, repair, hold and ECO cells | s17 |
+| scan | full scan on 16 chains | 16 chains of 1,033 to 1,035 flops, 3 lockup latches; shift simulation passes on every chain | r25 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 47.5 ps; port skew 38.1 ps at SS, 28.4 ps at TT, 23.1 ps at FF (limit 45.5 ps) | s17 |
+| clock gating | at least 90% of flops gated | 99.1% | r25 |
+| SLVT share | at most 32% of cells | 1.7% (1,005 cells), none on the clock | r25 |
+| idle power | within 15% of full load | not yet read on r25 (its power run was still going at this commit); 12.3% at SS (TT 8.3%) on r23 | r23 |
+| position-only power | within 35% of full load | not yet read on r25 (as above); 48.7% at SS (TT 46.2%) on r23; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r23, r15 |
+| static IR drop | within 3% per rail | 1.74% (11.0 mV) at SS | s17 |
+| routing, DRC, LVS | clean | router 0 violations in every eco-post route; sign-off routing check 65 violations and DRC 9 markers (M2.S.6, M3.S.6): **open**; LVS passes | r25, s17 |
+| electrical | Liberty slew limit 0.32 ns | no pin over the limit, worst 0.3116 ns at SS | s17 |
+| signoff | SIGNOFF PASS | SIGNOFF FAIL (routing, DRC), not signed off | s17 |
 
-Open items are listed in `signoff/pending` and runs/r23_buffer_release.rst.
+Open items are listed in `signoff/pending` and runs/r24_post_route_eco.rst.
 The mutant check on commit 3fda1fe passes its bars (29 of 30 and 19 of 20
 caught), but two mutants survive. Each adds clock pulses and changes no
 port in any cycle of the bench's runs, so the port-only bench has no test
@@ -128,9 +127,10 @@ Icarus Verilog and Python 3.11 (standard library only).
 | command | result |
 |---|---|
 | `make place` | the placed database under `build/flow` (`build/` may be a link to a cache folder) |
-| `make final` (from `flow/flow.mk`) | the clock tree, routing, both ECO stages, fill, final report and GDS |
+| `make final` (from `flow/flow.mk`) | the clock tree, routing, the three ECO stages, fill, final report and GDS |
 | `make eco` | the ECO stage on the routed database, in flow variant `eco`: threshold-voltage swaps, and with `VSD_ECO_ROUTE` at 1 (as set) clock, slew and hold repair and a routing round of every net |
-| `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt`, where `make final` then runs |
+| `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt` |
+| `make eco-post` | port skew, slew and hold on the extracted wires of the eco-vt database, in flow variant `eco_post`, where `make final` then runs: rounds of swaps, clock-pin moves, clock buffers for early port registers and hold cells, each routing only the nets that it touched (`flow/eco_post.tcl`) |
 | `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`, each SDC resolved from the files that sign-off reads for its mode; `make views-copy` puts the LEF and Liberty into `views/` |
 | `make signoff` | everything from a clean checkout, then the views and `signoff run signoff/vsd.toml`, with every own script (`make own-checks`) running beside them into `build/own-checks.log`, which is printed at the end; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
