@@ -298,22 +298,20 @@ In shift mode the scan ports have a budget of 4 ns each way.
 Power
 -----
 
-The power ratios of r25 were still being read when this was written; the
-table is r19's, the last layout whose own checks were recorded in full.
 The figures are standard-cell power at SS with TT beside, read by
-``scripts/power_ratio.sh`` on the final r19 database with the flow's
+``scripts/power_ratio.sh`` on the final r25 database with the flow's
 extracted parasitics, and with each workload's activity from its gate-level
 bench run on the final netlist over the traffic window (the quiet stretch
-for idle). They come from ``make own-checks`` on r19 after its
-threshold-voltage stage (flow of commit 0cc1a8b, scripts as in release 1.0).
+for idle). They come from ``make own-checks`` on r25 (flow of commit
+610d2b8).
 
 =================  ==========  ===============  ==========  ==============  ==============
 Workload           SS, mW      SS leakage, mW   TT, mW      Share of full   Share of full
                                                             load at SS      load at TT
 =================  ==========  ===============  ==========  ==============  ==============
-full load          17.99       0.68             21.62       100%            100%
-position-only      8.73        0.76             10.00       48.6%           46.3%
-idle               2.15        0.81             1.76        12.0%           8.2%
+full load          17.99       0.74             21.53       100%            100%
+position-only      8.78        0.80             9.97        48.8%           46.3%
+idle               2.23        0.87             1.80        12.4%           8.3%
 =================  ==========  ===============  ==========  ==============  ==============
 
 The SS figures include the leakage beside them. TT leakage was not
@@ -329,8 +327,8 @@ two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
 on each rail at 0.63 V. These are estimates, because the kit's SRAM views
 are typical only and carry no power of their own for SS. A block at full
 load is therefore about 18 + 32 = 50 mW at SS, and six copies about
-300 mW. Sign-off's own power check of r19, which its IR-drop analysis
-uses, read 77.40 mW with the macros counted as above (s12). It is measured
+300 mW. Sign-off's own power check of r25, which its IR-drop analysis
+uses, read 77.32 mW with the macros counted as above (s17). It is measured
 over the bench run by sign-off's own method and is not reconciled with the
 table.
 

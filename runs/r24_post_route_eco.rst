@@ -315,8 +315,20 @@ worked further.
 
 Own checks on r25, beside s17: scan shift through all 16 chains (1,033 to
 1,035 flops, 3 lockup latches), four-state simulation, floorplan, gating
-(99.1%) and SLVT share (1.7%, 1,005 cells, none on the clock) pass. The
-power ratios were still being read when this record was written.
+(99.1%) and SLVT share (1.7%, 1,005 cells, none on the clock) pass, and
+the power ratios read::
+
+    workload    window ns   cycles  SS cells mW   SS leak mW  TT cells mW  SS macro mW  activity
+    full_load      2618.0     2880      17.9868       0.7388      21.5347      35.9813    100.0%
+    positions      1375.0     1513       8.7808       0.8030       9.9734      35.8912    100.0%
+    idle           2727.0     3000       2.2335       0.8683       1.7957       0.9023    100.0%
+    idle / full_load at SS: 12.4% (target at most 15%, TT 8.3%): PASS
+    positions / full_load at SS: 48.8% (target at most 35%, TT 46.3%): FAIL
+
+The position-only ratio is 0.1 point above r23's 48.7% and 0.2 point above
+the 48.6% listed before r23. Leakage at SS at full load is 0.74 mW against
+r19's 0.68 mW; r25 adds eco-post's 205 SLVT swaps and 164 hold cells to the
+ECO's cells. Which of them moved the ratio was not traced.
 
 What is open
 ------------
@@ -325,7 +337,7 @@ What is open
   meet the corner-spacing and end-of-line rules against their neighbours:
   either the neighbours are routed with them, or they are held by a means
   that the router checks these rules against. Neither was tried.
-* The position-only power ratio (``signoff/pending``), on r23 48.7% at SS;
-  r25's figure was not read in time.
+* The position-only power ratio (``signoff/pending``): 48.8% at SS on r25,
+  above r23's 48.7%.
 * eco-post's summary line "router violations left" counts the nets of the
   violations, not the violations.

@@ -46,16 +46,17 @@ reads the result extracted.
 The design is **not signed off**. s17 gives SIGNOFF FAIL on two checks,
 routing (65 corner-spacing and end-of-line violations) and DRC (9
 corner-to-corner spacing markers on M2 and M3 in the sampled windows).
-Both lie around the nets that the eco-post stage routed while every other
-net was held as a fixed copy; the router reported none of them, and r23,
-whose ECO routed every net, had none. They stand in `signoff/pending`.
+They lie around nets that the eco-post stage routed while every other net
+was held as a fixed copy (hold-cell nets among them; not every pair was
+traced); the router reported none of them, and r23, whose ECO routed every
+net, had none. They stand in `signoff/pending`.
 Every other check passes: slack (no setup or hold miss at SS, TT or FF in
 either mode), clocks (port skew within 5% of the period at every corner),
 electrical, IR, power, equivalence, LVS, gate-level simulation, mutants
 and faults. Of the project's own checks on r25, scan shift, four-state simulation,
-floorplan, gating and SLVT share pass; the power ratios were still being
-read when this was written, and the position-only ratio stands in
-`signoff/pending` from r23. CI (`.ci/run`, with an empty
+floorplan, gating, SLVT share and the idle ratio pass; the position-only
+ratio reads 48.8% at SS against 35%, above r23's 48.7%, and stands in
+`signoff/pending`. CI (`.ci/run`, with an empty
 HOME) passed on a clean clone of commit 610d2b8 in 881 s, beside r25's
 eco-post stage; the later commits change documents, records, `views/`,
 `runs/signoff.csv` and `signoff/pending`.
@@ -77,8 +78,8 @@ eco-post stage; the later commits change documents, records, `views/`,
 | clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 47.5 ps; port skew 38.1 ps at SS, 28.4 ps at TT, 23.1 ps at FF (limit 45.5 ps) | s17 |
 | clock gating | at least 90% of flops gated | 99.1% | r25 |
 | SLVT share | at most 32% of cells | 1.7% (1,005 cells), none on the clock | r25 |
-| idle power | within 15% of full load | not yet read on r25 (its power run was still going at this commit); 12.3% at SS (TT 8.3%) on r23 | r23 |
-| position-only power | within 35% of full load | not yet read on r25 (as above); 48.7% at SS (TT 46.2%) on r23; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r23, r15 |
+| idle power | within 15% of full load | 12.4% at SS (TT 8.3%), routed | r25 |
+| position-only power | within 35% of full load | 48.8% at SS (TT 46.3%), routed (r23: 48.7%); best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r25, r15 |
 | static IR drop | within 3% per rail | 1.74% (11.0 mV) at SS | s17 |
 | routing, DRC, LVS | clean | router 0 violations in every eco-post route; sign-off routing check 65 violations and DRC 9 markers (M2.S.6, M3.S.6): **open**; LVS passes | r25, s17 |
 | electrical | Liberty slew limit 0.32 ns | no pin over the limit, worst 0.3116 ns at SS | s17 |
