@@ -346,4 +346,5 @@ What the top level must keep
 * Both clocks run during resets, and each reset is held for its minimum
   length.
 * ``scan_en`` and ``scan_mode`` are 0 in functional mode.
-* The top level's grid stays within 1.33% of IR drop up to the M9 straps.
+* The top level's grid stays within the share of the IR drop limit that
+  Supplies leaves it, up to the M9 straps.

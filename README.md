@@ -81,7 +81,7 @@ eco-post stage; the later commits change documents, records, `views/`,
 | idle power | within 15% of full load | 12.4% at SS (TT 8.3%), routed | r25 |
 | position-only power | within 35% of full load | 48.8% at SS (TT 46.3%), routed (r23: 48.7%); best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r25, r15 |
 | static IR drop | within 3% per rail | 1.74% (11.0 mV) at SS | s17 |
-| routing, DRC, LVS | clean | router 0 violations in every eco-post route; sign-off routing check 65 violations and DRC 9 markers (M2.S.6, M3.S.6): **open**; LVS passes | r25, s17 |
+| routing, DRC, LVS | clean | router 0 violations after eco-post's last route; sign-off routing check 65 violations and DRC 9 markers (M2.S.6, M3.S.6): **open**; LVS passes | r25, s17 |
 | electrical | Liberty slew limit 0.32 ns | no pin over the limit, worst 0.3116 ns at SS | s17 |
 | signoff | SIGNOFF PASS | SIGNOFF FAIL (routing, DRC), not signed off | s17 |
 
