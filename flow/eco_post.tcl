@@ -4,8 +4,9 @@
 # round then replaces, and on r23 that round took hold at FF from -1.6 to -5.9 ps, while the
 # port registers of clk ended 66 ps from sign-off's mean register arrival. This stage starts from
 # the ECO's routed database after its threshold-voltage swaps and works on extracted wires only.
-# Each round first swaps threshold-voltage twins of the same footprint for setup, slew and hold
-# (flow/eco_swaps.tcl), which needs no routing, and then edits:
+# The first round first moves cells with setup to spare to their RVT twins for leakage
+# (flow/eco_recover.tcl). Each round swaps threshold-voltage twins of the same footprint for
+# setup, slew and hold (flow/eco_swaps.tcl), which needs no routing, and then edits:
 # 1. Port skew of both clocks is measured as sign-off does (flow/eco_clock.tcl). Late port
 #    registers move up their clock branches; the moves that bring the most late port registers
 #    within the band are taken first. An early port register gets a clock buffer of its own.
@@ -17,15 +18,16 @@
 # stays as it is. Each round runs in a session of its own (flow/eco_post_round.tcl): it extracts
 # and times the database that the round before it left, and makes one kind of edit, port moves
 # while a port register lies outside 5% of the period less 3 ps and a move is found, else hold
-# cells at the endpoints within 2 ps. The stage ends when a round finds nothing to edit, or after
-# eight rounds. The router's violations with held nets are routed again, both sides, in the next
-# round. The last database is extracted, timed, filled and written, and what is left is
-# reported; sign-off judges it.
+# cells at the endpoints within 2 ps. After each route the router's own check runs on the tiles
+# that the routed nets cross, with every net restored; both nets of each of its markers, and of
+# each violation that the router left, are routed again in the next round. The stage ends when a
+# round finds nothing to edit or route again, or after ten rounds. The last database is
+# extracted, timed, filled and written, and what is left is reported; sign-off judges it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set here [file dirname [info script]]
 set start [clock seconds]
-set rounds 8
+set rounds 10
 set ::env(VSD_POST_PORT_MARGIN) 3.0
 set ::env(VSD_POST_HOLD_MARGIN) 2.0
 
@@ -58,7 +60,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     lappend log "round $round: $swaps threshold-voltage swaps, no edit left"
     break
   }
-  lappend log "round $round: $swaps threshold-voltage swaps, $kind, $count nets routed, $violations router violations left"
+  lappend log "round $round: $swaps threshold-voltage swaps, $kind, $count nets routed, $violations nets to route again"
   set current $::env(VSD_POST_OUT)
 }
 
@@ -426,7 +428,7 @@ foreach clock_name [dict keys $final_misses] {
 }
 lappend summary "ECO-POST: port registers outside 5% of the period: $outside"
 lappend summary "ECO-POST: hold endpoints below 0 ps in either mode: [dict size $final_ends]"
-lappend summary "ECO-POST: router violations left by the last routing round: $violations"
+lappend summary "ECO-POST: nets to route again after the last round (router violations and check markers): $violations"
 set status [open /proc/[pid]/status]
 regexp {VmHWM:\s+(\d+)} [read $status] -> peak
 close $status

@@ -2,8 +2,9 @@
 # one call to the next in a session, and a second call left guides that missed the pins of the
 # nets it routed (DRT-0218). VSD_POST_IN is read; when a swap or an edit is made the result is
 # written to VSD_POST_OUT. VSD_POST_STATUS receives "edited KIND NETS SWAPS VIOLATIONS" or
-# "done none 0 SWAPS 0". The nets of the router's violations go to VSD_POST_REROUTE_OUT, and
-# those of the round before are read from VSD_POST_REROUTE.
+# "done none 0 SWAPS 0", where VIOLATIONS counts the nets to route again. The nets of the
+# router's violations and of the markers of its check after the route (flow/eco_route_nets.tcl)
+# go to VSD_POST_REROUTE_OUT, and those of the round before are read from VSD_POST_REROUTE.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -15,12 +16,17 @@ set here [file dirname [info script]]
 source [file join $here eco_clock.tcl]
 source [file join $here eco_route_nets.tcl]
 source [file join $here eco_swaps.tcl]
+source [file join $here eco_recover.tcl]
 set block [ord::get_db_block]
 set round $::env(VSD_POST_ROUND)
 
 set port_margin $::env(VSD_POST_PORT_MARGIN)
 set hold_margin $::env(VSD_POST_HOLD_MARGIN)
 set reach 50
+# Leakage recovery in the first round takes cells with this much setup slack (ps) at every pin, and
+# keeps every path it touches 2 ps above the margin of the SLVT swaps (flow/eco_swaps.tcl).
+set recover_slack 60.0
+set setup_swap_margin 8.0
 set held {scan_en scan_mode}
 set work_odb $::env(OBJECTS_DIR)/5_6_eco_post_work.odb
 set spef $::env(OBJECTS_DIR)/5_6_eco_post.spef
@@ -459,7 +465,12 @@ puts "ECO-POST: round $round, before its edits: [figures]"
 # Same-footprint swaps for setup, slew and hold first (flow/eco_swaps.tcl), which route nothing:
 # the port moves take the moved registers' clocks earlier, and with them the setup of the paths
 # into those registers.
-set swaps [dict size [vt_swaps]]
+set swaps 0
+if {$round == 0} {
+  set swaps [eco_leakage_recovery $recover_slack [expr {$setup_swap_margin + 2.0}] $hold_margin]
+  puts "ECO-POST: round $round, after leakage recovery: [figures]"
+}
+incr swaps [dict size [vt_swaps]]
 puts "ECO-POST: round $round, $swaps threshold-voltage swaps: [figures]"
 set names_before [cell_names]
 set pins_before [net_pins]
@@ -485,8 +496,8 @@ if {[llength $slew_nets]} {
   lappend nets {*}$slew_nets
   set kind [string trim "$kind slew"]
 }
-# Nets of the router's violations in the round before, whose held neighbours it could not move:
-# both sides are routed again.
+# Nets of the router's violations and check markers in the round before: both sides are routed
+# again.
 set reroute {}
 if {[file exists $::env(VSD_POST_REROUTE)]} {
   set input [open $::env(VSD_POST_REROUTE) r]
@@ -511,9 +522,13 @@ if {![llength $nets]} {
   exit 0
 }
 place_new $names_before $slew_cells
-lassign [eco_route_nets [lsort -unique [concat [changed_nets $pins_before] $slew_nets $reroute]] $route_args] \
-  count violations
-write_db $::env(VSD_POST_OUT)
+# The routes run in sessions of their own on the written database and leave VSD_POST_OUT; this
+# session's database is not used after them.
+set route_in $::env(OBJECTS_DIR)/5_6_eco_post_placed_$round.odb
+write_db $route_in
+lassign [eco_route_nets $route_in $::env(VSD_POST_OUT) \
+  [lsort -unique [concat [changed_nets $pins_before] $slew_nets $reroute]] $route_args] count violations
+file delete $route_in
 set output [open $::env(VSD_POST_REROUTE_OUT) w]
 puts $output [join $violations "\n"]
 close $output

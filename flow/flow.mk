@@ -44,7 +44,7 @@ ROUTE_INPUTS =
 ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_clock.tcl eco_shift.tcl eco_slew.tcl eco_swaps.tcl) \
   $(FLOW_ROOT)/constraints/vsd_shift.sdc
 ECO_VT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_vt.tcl eco_swaps.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
-ECO_POST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_post.tcl eco_post_round.tcl eco_route_nets.tcl def_patches.py eco_clock.tcl eco_swaps.tcl eco_extract.tcl eco_shift.tcl) \
+ECO_POST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_post.tcl eco_post_round.tcl eco_route_nets.tcl eco_route_pass.tcl eco_route_check.tcl eco_recover.tcl def_patches.py eco_clock.tcl eco_swaps.tcl eco_extract.tcl eco_shift.tcl) \
   $(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_ROOT)/constraints/vsd_shift.sdc
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
