@@ -358,9 +358,7 @@ proc eco_route_nets {in_odb out_odb names route_args} {
     set again {}
     set left {}
     foreach name $violations {
-      if {[dict exists $now $name]} {
-        dict set again $name 1
-      }
+      dict set again $name 1
       lappend left $name
     }
     foreach marker $markers {
