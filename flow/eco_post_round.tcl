@@ -31,8 +31,9 @@ set held {scan_en scan_mode}
 set work_odb $::env(OBJECTS_DIR)/5_6_eco_post_work.odb
 set spef $::env(OBJECTS_DIR)/5_6_eco_post.spef
 # A violation with a held net cannot be mended by the router: on r24 two such stood through all
-# 64 iterations (17 min). After 20 the nets of what is left are routed again in the next round.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_post_drc_$round.rpt -verbose 1 -droute_end_iter 20]
+# 64 iterations (17 min). After 10 both nets of what is left are routed again in the next pass
+# (flow/eco_route_nets.tcl).
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_post_drc_$round.rpt -verbose 1 -droute_end_iter 10]
 
 # Extraction of the current wires in a session of its own, then the functional constraints
 proc extract_and_time {} {

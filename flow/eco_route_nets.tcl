@@ -313,12 +313,16 @@ proc eco_route_markers {names stem} {
 # router's check on r25 found none of them with the copies in place and all of them with the
 # wires restored. Routing both nets of each marker again gave new markers with other held nets at
 # about the same rate (93 nets routed, 45 markers). So each marker between a routed net and a
-# held net becomes a keep-out box on its layer (the box between the two shapes, widened by a
-# database unit), and the next pass routes the routed net alone again, with every keep-out found
-# so far in this call and every other net held; a marker between two routed nets, or a violation
-# that the router left, has both nets routed again. Returns the number of nets routed and the nets
-# of what the last pass left, both sides, for the next round.
-set ::eco_route_passes 5
+# held net that the router did not report becomes a keep-out box on its layer: the box between
+# the two shapes, widened by eco_keepout_margin database units (20 nm, the corner-to-corner
+# spacing of M2 and M3) on every side, so that it covers both corners of the held line end; with
+# only the gap covered, the routed net moved one track and met the other corner (r26). The next
+# pass routes the routed net alone again, with every keep-out found so far in this call and every
+# other net held. A marker between two routed nets, or a violation that the router reported, has
+# both nets routed again. Returns the number of nets routed and the nets of what the last pass
+# left, both sides, for the next round.
+set ::eco_route_passes 6
+set ::eco_keepout_margin 20
 proc eco_route_nets {in_odb out_odb names route_args} {
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   set report_index [expr {[lsearch -exact $route_args -output_drc] + 1}]
@@ -357,8 +361,10 @@ proc eco_route_nets {in_odb out_odb names route_args} {
     }
     set again {}
     set left {}
+    set reported {}
     foreach name $violations {
       dict set again $name 1
+      dict set reported $name 1
       lappend left $name
     }
     foreach marker $markers {
@@ -368,10 +374,12 @@ proc eco_route_nets {in_odb out_odb names route_args} {
       foreach name $ours {
         dict set again $name 1
       }
-      if {[llength $ours] < [llength $nets]} {
+      set seen [llength [lmap name $nets { if {![dict exists $reported $name]} continue; set name }]]
+      if {[llength $ours] < [llength $nets] && $seen < [llength $nets]} {
         lassign $box x1 y1 x2 y2
-        lappend keepouts [list $layer [expr {round($x1 * $unit) - 1}] [expr {round($y1 * $unit) - 1}] \
-          [expr {round($x2 * $unit) + 1}] [expr {round($y2 * $unit) + 1}]]
+        lappend keepouts [list $layer [expr {round($x1 * $unit) - $::eco_keepout_margin}] \
+          [expr {round($y1 * $unit) - $::eco_keepout_margin}] [expr {round($x2 * $unit) + $::eco_keepout_margin}] \
+          [expr {round($y2 * $unit) + $::eco_keepout_margin}]]
       }
       lappend left {*}$nets
     }

@@ -35,13 +35,20 @@ limit a BUFx12, splits each net with a load within 10% of the slew limit
 routes every signal net again from its guide. The threshold-voltage stage
 (`flow/eco_vt.tcl`) keeps clock cells and always-clocked registers off
 SLVT by same-footprint swaps. The eco-post stage (`flow/eco_post.tcl`)
-then works on extracted wires in rounds: same-footprint swaps, a larger
-twin for a driver near the slew limit, clock-pin moves and clock buffers
-until every port register lies within 5% of the period less 3 ps of the
-mean register arrival, and hold cells at every endpoint within 2 ps in
-either mode. Each round routes only the nets that it touched, with every
-other wire held as it is (`flow/eco_route_nets.tcl`), and the next round
-reads the result extracted.
+then works on extracted wires in rounds. Its first round moves LVT cells
+with 60 ps of setup to spare to their RVT twins for leakage
+(`flow/eco_recover.tcl`). Every round makes same-footprint swaps, gives a
+driver near the slew limit a larger twin, moves clock pins and adds clock
+buffers until every port register lies within 5% of the period less 3 ps
+of the mean register arrival, and puts hold cells at every endpoint within
+2 ps in either mode. Each round routes only the nets that it touched, with
+every other wire held as it is (`flow/eco_route_nets.tcl`). The router's
+own check then runs on the tiles that those wires cross, with every net
+restored. The router does not see corner-spacing and end-of-line rules
+against the held copies, so each marker between a routed net and a held
+net becomes a keep-out box, and the routed net is routed again, in up to
+five passes. What is left goes to the next round, which reads the result
+extracted.
 
 The design is **not signed off**. s17 gives SIGNOFF FAIL on two checks,
 routing (65 corner-spacing and end-of-line violations) and DRC (9
@@ -131,7 +138,7 @@ Icarus Verilog and Python 3.11 (standard library only).
 | `make final` (from `flow/flow.mk`) | the clock tree, routing, the three ECO stages, fill, final report and GDS |
 | `make eco` | the ECO stage on the routed database, in flow variant `eco`: threshold-voltage swaps, and with `VSD_ECO_ROUTE` at 1 (as set) clock, slew and hold repair and a routing round of every net |
 | `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt` |
-| `make eco-post` | port skew, slew and hold on the extracted wires of the eco-vt database, in flow variant `eco_post`, where `make final` then runs: rounds of swaps, clock-pin moves, clock buffers for early port registers and hold cells, each routing only the nets that it touched (`flow/eco_post.tcl`) |
+| `make eco-post` | port skew, slew and hold on the extracted wires of the eco-vt database, in flow variant `eco_post`, where `make final` then runs: leakage recovery in the first round, then rounds of swaps, clock-pin moves, clock buffers for early port registers and hold cells, each routing only the nets that it touched and routing again, around keep-out boxes, those that the router's own check finds too close to a held net (`flow/eco_post.tcl`) |
 | `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`, each SDC resolved from the files that sign-off reads for its mode; `make views-copy` puts the LEF and Liberty into `views/` |
 | `make signoff` | everything from a clean checkout, then the views and `signoff run signoff/vsd.toml`, with every own script (`make own-checks`) running beside them into `build/own-checks.log`, which is printed at the end; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
