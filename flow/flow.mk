@@ -24,7 +24,10 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(ECO_VARIANT)
 # mends port skew and hold on its extracted wires and the final stage after that.
 VT_VARIANT ?= eco_vt
 VT_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(VT_VARIANT)
-FINAL_VARIANT ?= eco_post
+POST_VARIANT ?= eco_post
+POST_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(POST_VARIANT)
+# The check of eco-post's routes and the final stage after it work in a variant of their own.
+FINAL_VARIANT ?= eco_check
 FINAL_RESULTS = $(FLOW_WORK)/results/asap7/vsd/$(FINAL_VARIANT)
 
 # Stage inputs
@@ -46,6 +49,7 @@ ECO_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_extract.tcl eco.tcl eco_clock.tc
 ECO_VT_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_vt.tcl eco_swaps.tcl) $(FLOW_ROOT)/constraints/vsd_func.sdc
 ECO_POST_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_post.tcl eco_post_round.tcl eco_route_nets.tcl eco_route_pass.tcl eco_route_check.tcl eco_recover.tcl def_patches.py eco_clock.tcl eco_swaps.tcl eco_extract.tcl eco_shift.tcl) \
   $(FLOW_ROOT)/constraints/vsd_func.sdc $(FLOW_ROOT)/constraints/vsd_shift.sdc
+ECO_CHECK_INPUTS = $(addprefix $(FLOW_ROOT)/flow/,eco_check.tcl eco_route_nets.tcl eco_route_pass.tcl eco_route_check.tcl def_patches.py)
 FINAL_INPUTS = $(FLOW_ROOT)/flow/final_pre.tcl
 
 # Stage hashes
@@ -64,7 +68,8 @@ ROUTE_HASH := $(call flow_hash,route $(GRT_HASH),$(ROUTE_INPUTS))
 ECO_HASH := $(call flow_hash,eco $(ROUTE_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(ECO_INPUTS))
 ECO_VT_HASH := $(call flow_hash,eco_vt $(ECO_HASH),$(ECO_VT_INPUTS))
 ECO_POST_HASH := $(call flow_hash,eco_post $(ECO_VT_HASH),$(ECO_POST_INPUTS))
-FINAL_HASH := $(call flow_hash,final $(ECO_POST_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
+ECO_CHECK_HASH := $(call flow_hash,eco_check $(ECO_POST_HASH),$(ECO_CHECK_INPUTS))
+FINAL_HASH := $(call flow_hash,final $(ECO_CHECK_HASH) $(word 1,$(shell sha256sum $(FLOW_CONFIG))),$(FINAL_INPUTS))
 
 # $(1) stage, $(2) hash, $(3) database that the stage leaves, $(4) ORFS targets, $(5) variant
 # when not FLOW_VARIANT (a later FLOW_VARIANT among the targets then passes it to ORFS)
@@ -87,7 +92,7 @@ GPL_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 PLACE_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan gpl place cts grt route eco eco-vt eco-post final clean-flow gpl-check floorplan-check
+.PHONY: synth floorplan gpl place cts grt route eco eco-vt eco-post eco-check final clean-flow gpl-check floorplan-check
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_HASH),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
@@ -127,11 +132,18 @@ eco-vt: eco
 # Port skew and hold on the extracted wires of the swapped database (flow/eco_post.tcl): clock
 # moves and hold cells, whose own nets alone are routed, in rounds of extraction and timing
 eco-post: eco-vt
-	$(call flow_stage,eco_post,$(ECO_POST_HASH),5_route.odb,FLOW_VARIANT=$(FINAL_VARIANT) run \
+	$(call flow_stage,eco_post,$(ECO_POST_HASH),5_route.odb,FLOW_VARIANT=$(POST_VARIANT) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_post.tcl RUN_LOG_NAME_STEM=5_6_eco_post \
-	  VSD_ECO_ODB=$(VT_RESULTS)/5_route.odb,$(FINAL_VARIANT))
+	  VSD_ECO_ODB=$(VT_RESULTS)/5_route.odb,$(POST_VARIANT))
 
-final: eco-post
+# The router's own check around every net that eco-post routed, and a route of the nets of each
+# marker (flow/eco_check.tcl)
+eco-check: eco-post
+	$(call flow_stage,eco_check,$(ECO_CHECK_HASH),5_route.odb,FLOW_VARIANT=$(FINAL_VARIANT) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=5_7_eco_check \
+	  VSD_ECO_ODB=$(POST_RESULTS)/5_route.odb VSD_POST_REPORTS=$(FLOW_WORK)/reports/asap7/vsd/$(POST_VARIANT),$(FINAL_VARIANT))
+
+final: eco-check
 	$(call flow_stage,final,$(FINAL_HASH),6_final.gds,FLOW_VARIANT=$(FINAL_VARIANT) do-6_1_fill do-6_1_fill.sdc \
 	  do-6_final.sdc do-6_report do-gds,$(FINAL_VARIANT))
 

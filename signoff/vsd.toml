@@ -7,7 +7,7 @@ patience = 4
 # working run at other flow variants.
 [vars]
 results = "build/flow/results/asap7/vsd/base"
-eco = "build/flow/results/asap7/vsd/eco_post"
+eco = "build/flow/results/asap7/vsd/eco_check"
 
 [files]
 synth = "$results/1_2_yosys.v"
