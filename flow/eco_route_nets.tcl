@@ -58,6 +58,20 @@ proc eco_wire_to_swire {net} {
   return $count
 }
 
+# The net of a name as the router's reports give it, with or without the escapes of a bus bit
+# (the database names u_in_fifo.port_data\[36\] so): the router's violations and its check name
+# nets whose brackets a list parse has unescaped, and a comparison with the database's names then
+# missed them (r26: a corner-spacing marker with u_in_fifo.port_data[36], which eco-post had
+# routed, was dropped as one between two held nets).
+proc eco_find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map [list "\\" "" "\[" "\\\[" "\]" "\\\]"] $name]]
+  }
+  return $net
+}
+
 # A fingerprint of a wire: its length and its number of entries
 proc eco_wire_print {net} {
   set wire [$net getWire]
@@ -190,8 +204,8 @@ proc eco_route_once {names route_args {keepouts {}}} {
     }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
       foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name] && [$block findNet [string map {\\ {}} $name]] ne "NULL"} {
-          lappend violations [string map {\\ {}} $name]
+        if {[regexp {^net:(.+)$} $source -> name] && [set net [eco_find_net $name]] ne "NULL"} {
+          lappend violations [$net getName]
         }
       }
     }
@@ -264,7 +278,8 @@ proc eco_route_markers {names stem} {
     [file join $::eco_route_dir eco_route_check.tcl] >@ stdout 2>@ stderr
   set named {}
   foreach name $names {
-    dict set named $name 1
+    set net [eco_find_net $name]
+    dict set named [expr {$net eq "NULL" ? $name : [$net getName]}] 1
   }
   set markers {}
   set seen {}
@@ -282,7 +297,8 @@ proc eco_route_markers {names stem} {
         set nets {}
         foreach source $sources {
           if {[regexp {^net:(.+)$} $source -> name]} {
-            lappend nets [string map {\\ {}} $name]
+            set net [eco_find_net $name]
+            lappend nets [expr {$net eq "NULL" ? $name : [$net getName]}]
           }
         }
         set nets [lsort -unique $nets]
