@@ -109,13 +109,13 @@ timing of the routed block at the same corner. It fails where an arc is
 more than 1 ps (or 0.5%) away, and it checks that a copy with one arc made
 10% slower fails.
 
-The views in ``views/`` come from the final r25 database (``6_final.odb``
-after the ECO, threshold-voltage and eco-post stages, with the flow's
-SPEF). Each mode's SDC is resolved from every file that sign-off reads for
+The views in ``views/`` come from the final r27 database (``6_final.odb``
+after the ECO, threshold-voltage, eco-post and eco-check stages, with the
+flow's SPEF). Each mode's SDC is resolved from every file that sign-off reads for
 it, so the functional SDC carries the 5 ns bound on ``scan_in`` into the
 ``cfg_clk`` flops from ``vsd_func_scan.sdc``, and both read back alone to
 the same worst slack of every path group as those files at SS, TT and FF.
-On r25, ``write_timing_model``'s setup and hold arcs equalled nominal flat
+On r27, ``write_timing_model``'s setup and hold arcs equalled nominal flat
 timing of every port to 0.01 ps, and its clock-to-output arcs were 0.1 to
 1.6 ps early. The table gives what setting the arcs from flat timing changed,
 and how the result compares.
@@ -125,15 +125,15 @@ Corner  OCV on setup  OCV on hold   Earliest clock to    Arcs compared   Worst
         arcs, ps      arcs, ps      output before the    in a top level  difference,
                                     latest, ps                           ps
 ======  ============  ============  ===================  ==============  ==============
-SS      24.5 to 41.9  25.2 to 42.4  18.9 to 169.5        80              0.00
-TT      18.1 to 29.7  18.6 to 30.0  13.1 to 117.3        80              0.00
-FF      14.5 to 22.8  14.9 to 23.0  9.7 to 88.3          80              0.00
+SS      24.5 to 41.9  25.2 to 42.4  18.9 to 177.8        80              0.00
+TT      18.1 to 29.7  18.6 to 30.0  13.1 to 118.3        80              0.00
+FF      14.5 to 22.8  14.9 to 23.0  9.7 to 89.4          80              0.00
 ======  ============  ============  ===================  ==============  ==============
 
 The input arcs agree by construction, so for them the comparison shows
 that the files are written and read as intended, with no derate of the top
 level applied to a check. The copy with the clock to output of
-``out_data[0]`` made 10% slower failed by 64.8 ps at SS (r25).
+``out_data[0]`` made 10% slower failed by 64.8 ps at SS (r27).
 
 Pins
 ----

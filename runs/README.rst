@@ -34,6 +34,8 @@ holds the report lines behind its row.
    r23, "gated RTL, block-buffer release (f53727f), clean checkout", "GDS, ECO and eco-vt stages, views, whole sign-off (s14, s15)", "+12.5, extracted", 0, "-5.9 at FF (shift mode), extracted", 0, "0 (router), 0 (deck, sampled)", "15,241 (66%) at global route", r23_buffer_release.rst
    r24, "gated RTL, block-buffer release, r23's route", "ECO, eco-vt and new eco-post stages, GDS, views, sign-off s16 stopped before its last checks", "+10.0, extracted (flow)", 0, "+2.2 at FF, extracted (flow)", 0, "50 (sign-off routing check, eco-post routes against held nets without their patches)", "15,278 (66%) after eco-post", r24_post_route_eco.rst
    r25, "gated RTL, block-buffer release, r24's eco-vt database", "eco-post with the held nets' patches, GDS, views, whole sign-off (s17)", "+9.9, extracted", 0, "+2.2 at FF, extracted", 0, "0 (router), 65 (sign-off routing check), 9 (deck, sampled)", "15,278 (66%) after eco-post", r24_post_route_eco.rst
+   r26, "gated RTL, block-buffer release, r24's eco-vt database", "eco-post with checked routes and leakage recovery, GDS, views, whole sign-off (s18)", "+10.1, extracted", 0, "+2.0, extracted", 0, "0 (router's check after each route), 1 (sign-off routing check), 0 (deck, sampled)", "15,277 (66%) after eco-post", r26_checked_routes.rst
+   r27, "gated RTL, block-buffer release, r26's eco-post database", "new eco-check stage, GDS, views, whole sign-off (s19)", "+10.1, extracted", 0, "+2.0 at FF, extracted", 0, "0 (router and its check), 0 (sign-off routing check), 0 (deck, sampled)", "15,277 (66%) after eco-check", r26_checked_routes.rst
 
 Checks of the sign-off command and the project's own scripts on a database
 short of sign-off are recorded apart: s01_checks_after_tree.rst (r06),
@@ -50,5 +52,8 @@ r22_route_trial.rst. r23, the layout of the RTL with the earlier
 block-buffer release, holds its sign-off runs s14 and s15 in
 r23_buffer_release.rst. r24, the ECO stages again on r23's route with the
 new eco-post stage, and r25, the same with the held nets' patches, share
-r24_post_route_eco.rst with their sign-off runs s16 and s17.
+r24_post_route_eco.rst with their sign-off runs s16 and s17. r26, eco-post
+with each route checked by the router's own check, and r27, the same
+database after the new eco-check stage, share r26_checked_routes.rst with
+their sign-off runs s18 and s19.
 The power estimate on the placed design is p01_placed_power.rst.

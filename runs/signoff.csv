@@ -16,4 +16,4 @@ vsd,power_mw,76.9533
 vsd,setup_slack_ns,0.010093
 vsd,synth_cells,49666
 vsd,timed_endpoints,69406
-vsd,wire_length_um,521760
+vsd,wire_length_um,521761

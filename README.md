@@ -9,7 +9,7 @@ words a cycle on a 256-bit output. The block is built flat in ASAP7 at
 1.1 GHz with seven SRAM macros, from hand-written SystemVerilog through
 OpenROAD-flow-scripts with the project's own Tcl hooks.
 
-![routed layout (r25)](runs/img/r25_route.png)
+![routed layout (r27)](runs/img/r27_route.png)
 
 A block buffer is released for output in the cycle of its last row write,
 so a stream of short blocks leaves at one beat per cycle where the
@@ -18,16 +18,19 @@ checks it in the wide run. The hand-off SDC of each mode is resolved from
 every constraint file that sign-off reads for that mode, and the read-back
 check holds it to those files at SS, TT and FF.
 
-The layout is r25 (runs/r24_post_route_eco.rst). Synthesis to detailed
+The layout is r27 (runs/r26_checked_routes.rst). Synthesis to detailed
 routing are r23's, from a clean clone of commit f53727f, whose stage
-inputs equal the current files; the ECO and eco-vt stages ran at commit
-676443a and the eco-post and final stages at commit 610d2b8. The figures
-below come from sign-off run s17 on r25 (checkout 610d2b8 with r25's views
-in `views/`) and from `make own-checks` on the same database, unless a row
+inputs equal the current files. The ECO and eco-vt stages ran at commit
+676443a, the eco-post stage at commit 6facfb8 (r26), and the eco-check and
+final stages at commit c97bde2, with `make -o eco-post final`. That commit
+changed how the route checks match net names, an input of eco-post, so
+`make final` at the current commit runs eco-post again. The figures below
+come from sign-off run s19 on r27 (checkout c97bde2 with r27's views in
+`views/` and the routing and DRC rows taken out of `signoff/pending`) and from `make own-checks` on the same database, unless a row
 says otherwise. Release 1.0 (tag `v1.0`, design commit 9549114, sign-off
 s10) holds r16's views and figures, in runs/r16_release.rst.
 
-Three ECO stages follow detailed routing. The ECO stage (`flow/eco.tcl`)
+Four stages follow detailed routing. The ECO stage (`flow/eco.tcl`)
 moves late port registers up their clock branches, judged by the measure
 that sign-off and the constraints use, gives each clock net over the slew
 limit a BUFx12, splits each net with a load within 10% of the slew limit
@@ -47,52 +50,49 @@ own check then runs on the tiles that those wires cross, with every net
 restored. The router does not see corner-spacing and end-of-line rules
 against the held copies, so each marker between a routed net and a held
 net becomes a keep-out box, and the routed net is routed again, in up to
-five passes. What is left goes to the next round, which reads the result
-extracted.
+six passes. What is left goes to the next round, which reads the result
+extracted. The eco-check stage (`flow/eco_check.tcl`) runs the same check
+once more on the finished database around every net that eco-post routed,
+and routes both nets of each marker.
 
-The design is **not signed off**. s17 gives SIGNOFF FAIL on two checks,
-routing (65 corner-spacing and end-of-line violations) and DRC (9
-corner-to-corner spacing markers on M2 and M3 in the sampled windows).
-They lie around nets that the eco-post stage routed while every other net
-was held as a fixed copy (hold-cell nets among them; not every pair was
-traced); the router reported none of them, and r23, whose ECO routed every
-net, had none. They stand in `signoff/pending`.
-Every other check passes: slack (no setup or hold miss at SS, TT or FF in
-either mode), clocks (port skew within 5% of the period at every corner),
-electrical, IR, power, equivalence, LVS, gate-level simulation, mutants
-and faults. Of the project's own checks on r25, scan shift, four-state simulation,
-floorplan, gating, SLVT share and the idle ratio pass; the position-only
-ratio reads 48.8% at SS against 35%, above r23's 48.7%, and stands in
-`signoff/pending`. CI (`.ci/run`, with an empty
-HOME) passed on a clean clone of commit 610d2b8 in 881 s, beside r25's
-eco-post stage; the later commits change documents, records, `views/`,
+The design is **signed off**: s19 gives SIGNOFF PASS, with 30 checks
+passed and none failed or open. Routing and DRC are clean, with no
+violation of sign-off's routing check and no DRC marker; slack has no setup
+or hold miss at SS, TT or FF in either mode; the port registers of `clk`
+lie within 5% of the period at every corner. Of the project's own checks on
+r27, scan shift, four-state simulation, floorplan, gating, SLVT share and
+the idle ratio pass; the position-only ratio reads 47.8% at SS against the
+specification's 35% and stands in `signoff/pending`. CI (`.ci/run`, with
+an empty HOME) passed on a clean clone of commit 6facfb8 in 979 s; the
+later commits add the eco-check stage and the name fix of the route checks
+(flow files outside CI's stages), views, documents, records,
 `runs/signoff.csv` and `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.1 GHz (909 ps) at SS | setup +9.9 ps at SS, +153.3 ps at TT, +229.0 ps at FF, extracted, both modes | s17 |
-| hold, SS and FF | no violation | +2.2 ps at FF, +9.9 ps at TT, +17.5 ps at SS, both modes | s17 |
-| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s17 |
-| full-load throughput | at least 0.95 words per lane cycle | 1.0000 | bench `test=full_load`, s17 |
-| wide block | at least 0.95 words per lane cycle | 1.0000 | bench `test=wide`, s17 |
-| short blocks | one beat per cycle where the Rate conditions hold, at least 0.95 | 1.0000 on four-beat blocks (0.8899 with the release of release 1.0, fault `late_release`) | bench `test=wide`, short case, s17 |
-| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s17 |
-| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s17 |
-| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; 66.5% after the tree, repair and the ECO stages | s17 |
-| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r25 |
-| cells | about 50,000 placed | 49,666 synthesized, 59,159 placed with tree, repair, hold and ECO cells | s17 |
-| scan | full scan on 16 chains | 16 chains of 1,033 to 1,035 flops, 3 lockup latches; shift simulation passes on every chain | r25 |
-| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 47.5 ps; port skew 38.1 ps at SS, 28.4 ps at TT, 23.1 ps at FF (limit 45.5 ps) | s17 |
-| clock gating | at least 90% of flops gated | 99.1% | r25 |
-| SLVT share | at most 32% of cells | 1.7% (1,005 cells), none on the clock | r25 |
-| idle power | within 15% of full load | 12.4% at SS (TT 8.3%), routed | r25 |
-| position-only power | within 35% of full load | 48.8% at SS (TT 46.3%), routed (r23: 48.7%); best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r25, r15 |
-| static IR drop | within 3% per rail | 1.74% (11.0 mV) at SS | s17 |
-| routing, DRC, LVS | clean | router 0 violations after eco-post's last route; sign-off routing check 65 violations and DRC 9 markers (M2.S.6, M3.S.6): **open**; LVS passes | r25, s17 |
-| electrical | Liberty slew limit 0.32 ns | no pin over the limit, worst 0.3116 ns at SS | s17 |
-| signoff | SIGNOFF PASS | SIGNOFF FAIL (routing, DRC), not signed off | s17 |
+| core clock | 1.1 GHz (909 ps) at SS | setup +10.1 ps at SS, +164.5 ps at TT, +239.4 ps at FF, extracted, both modes | s19 |
+| hold, SS and FF | no violation | +2.0 ps at FF, +11.4 ps at TT, +21.9 ps at SS, both modes | s19 |
+| configuration clock | 200 MHz, asynchronous | met in sign-off timing | s19 |
+| full-load throughput | at least 0.95 words per lane cycle | 1.0000 | bench `test=full_load`, s19 |
+| wide block | at least 0.95 words per lane cycle | 1.0000 | bench `test=wide`, s19 |
+| short blocks | one beat per cycle where the Rate conditions hold, at least 0.95 | 1.0000 on four-beat blocks (0.8899 with the release of release 1.0, fault `late_release`) | bench `test=wide`, short case, s19 |
+| position-only rate | one vertex per cycle | 1.0159 vertices per cycle | bench `test=positions`, s19 |
+| position latency | at most 6 cycles | assertion in `vsd_pos_pred` holds in every bench run | s19 |
+| outline | 2:1, north edge long, 54% at the floorplan | die 220.86 x 110.43 um, fixed at RTL freeze at 54.0%; 66.5% after the tree, repair and the ECO stages | s19 |
+| pins | in_, ref_, out_ north on M5/M7; the rest west | check_floorplan passes | r27 |
+| cells | about 50,000 placed | 49,666 synthesized, 59,145 placed with tree, repair, hold and ECO cells | s19 |
+| scan | full scan on 16 chains | 16 chains of 1,033 to 1,035 flops, 3 lockup latches; shift simulation passes on every chain | r27 |
+| clock tree | clock-pin slew at most 60 ps at TT, port registers within 5% of the period | 47.5 ps; port skew 38.0 ps at SS, 28.3 ps at TT, 23.0 ps at FF (limit 45.5 ps) | s19 |
+| clock gating | at least 90% of flops gated | 99.1% | r27 |
+| SLVT share | at most 32% of cells | 2.1% (1,263 cells), none on the clock | r27 |
+| idle power | within 15% of full load | 11.1% at SS (TT 8.3%), routed | r27 |
+| position-only power | within 35% of full load | 47.8% at SS (TT 46.2%), routed; best 43.5% after the tree on the third attempt's RTL (r15, not routed): **open** | r27, r15 |
+| static IR drop | within 3% per rail | 1.74% (10.95 mV) at SS | s19 |
+| routing, DRC, LVS | clean | sign-off routing check 0 violations, DRC 0 markers, LVS passes; the router and its check left nothing after the last routes of eco-post and eco-check | r27, s19 |
+| electrical | Liberty slew limit 0.32 ns | no pin over the limit, worst 0.3132 ns at SS | s19 |
+| signoff | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | s19 |
 
-Open items are listed in `signoff/pending` and runs/r24_post_route_eco.rst.
+Open items are listed in `signoff/pending` and runs/r26_checked_routes.rst.
 The mutant check on commit 3fda1fe passes its bars (29 of 30 and 19 of 20
 caught), but two mutants survive. Each adds clock pulses and changes no
 port in any cycle of the bench's runs, so the port-only bench has no test
