@@ -228,8 +228,8 @@ sign-off timing at FF. There, s10 on r16 found -1.6 ps in the functional
 mode and -8.3 ps in the shift mode, on register-port crossings whose D-pin
 checks the flow's own timing had dropped. The eco-post stage puts hold
 cells on every endpoint within 2 ps in both modes on the extracted wires of
-the routed block, with only their own nets routed, and s17 on r25 meets
-hold in every mode and corner (runs/r24_post_route_eco.rst).
+the routed block, with only their own nets routed, and s19 on r27 meets
+hold in every mode and corner (runs/r26_checked_routes.rst).
 
 .. list-table::
    :header-rows: 1

@@ -9,11 +9,10 @@ supply domain and two clocks. The ports, stream format and registers are
 specified in the interface document.
 
 Figures below name the run that gave them. The views in ``views/`` come
-from run r25, the layout of the current RTL, and its sign-off run s17
-(runs/r24_post_route_eco.rst). The block is not signed off: on r25 sign-off's routing and DRC checks
-fail around the nets that the last ECO stage routed, and the
-position-only power ratio is open (``signoff/pending``). Release 1.0 (tag ``v1.0``)
-holds r16's views.
+from run r27, the layout of the current RTL, and its sign-off run s19
+(runs/r26_checked_routes.rst), which gives SIGNOFF PASS. The
+position-only power ratio, a check of the project's own, is open
+(``signoff/pending``). Release 1.0 (tag ``v1.0``) holds r16's views.
 
 Hand-off
 --------
@@ -91,7 +90,7 @@ The views assume the following:
   estimates.
 
 The views carry no internal path. The block's worst internal hold slack
-is +2.2 ps at FF in both modes on r25 (s17): the eco-post stage puts
+is +2.0 ps at FF in both modes on r27 (s19): the eco-post stage puts
 hold cells on every endpoint within 2 ps on the extracted wires, and routes
 only their own nets. The sign-off command's help on closing (section
 "asap7, at 20,000 cells and more") reports internal hold reading 4 to 6 ps
@@ -189,7 +188,7 @@ LEF, so an M8 wire across the block must run between them.
 
 Static IR drop is held to 3% per rail at SS, that is 18.9 mV, for the
 block and the top level together. The block's own drop, with the supply fed
-at its M9 pins, is 1.74% (11.0 mV) on r25 (s17), with each two-port macro
+at its M9 pins, is 1.74% (10.95 mV) on r27 (s19), with each two-port macro
 counted at 4 mW and each 64x256 macro at 6 mW. That leaves 1.26% (7.9 mV)
 for the top level's grid up to the straps.
 
@@ -197,15 +196,15 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.1 GHz and ``cfg_clk`` at 200 MHz, asynchronous to it. The
-block builds its own clock trees from the two pins. In r25 the registers of
+block builds its own clock trees from the two pins. In r27 the registers of
 ``clk`` are reached 503 ps after the pin at SS and 294 ps at FF on average,
-and those of ``cfg_clk`` 487 ps and 265 ps (s17). Port budgets count from the mean arrival of the clock
+and those of ``cfg_clk`` 487 ps and 265 ps (s19). Port budgets count from the mean arrival of the clock
 at the block's port registers, and the resolved SDC names the register
 nearest that mean as the reference pin. Every port register of ``clk`` is
-clocked within 38.1 ps of that mean at SS, 28.4 ps at TT and 23.1 ps at FF
-(s17), inside the specification's 5% of the period (45.5 ps), after the
+clocked within 38.0 ps of that mean at SS, 28.3 ps at TT and 23.0 ps at FF
+(s19), inside the specification's 5% of the period (45.5 ps), after the
 eco-post stage moved three late branches up their own chains and gave one
-early register a clock buffer of its own (runs/r24_post_route_eco.rst). The
+early register a clock buffer of its own (runs/r26_checked_routes.rst). The
 Liberty views carry each register's real arrival.
 
 ===========================================  ==========  ===========  =============================
@@ -279,7 +278,7 @@ Scan
 ----
 
 Full scan puts every flop on one of 16 chains between ``scan_in[15:0]`` and
-``scan_out[15:0]``, with lockup latches where a chain changes clock. In r25
+``scan_out[15:0]``, with lockup latches where a chain changes clock. In r27
 that is 16,538 flops on chains of 1,033 to 1,035, with 3 lockup latches,
 and the shift simulation passes on every chain (``make own-checks``). The chains are stitched by
 location and clock gate, and the final netlist gives their order.
@@ -299,19 +298,19 @@ Power
 -----
 
 The figures are standard-cell power at SS with TT beside, read by
-``scripts/power_ratio.sh`` on the final r25 database with the flow's
+``scripts/power_ratio.sh`` on the final r27 database with the flow's
 extracted parasitics, and with each workload's activity from its gate-level
 bench run on the final netlist over the traffic window (the quiet stretch
-for idle). They come from ``make own-checks`` on r25 (flow of commit
-610d2b8).
+for idle). They come from ``make -o eco-post own-checks`` on r27 (eco-post
+of commit 6facfb8, eco-check and final of commit c97bde2).
 
 =================  ==========  ===============  ==========  ==============  ==============
 Workload           SS, mW      SS leakage, mW   TT, mW      Share of full   Share of full
                                                             load at SS      load at TT
 =================  ==========  ===============  ==========  ==============  ==============
-full load          17.99       0.74             21.53       100%            100%
-position-only      8.78        0.80             9.97        48.8%           46.3%
-idle               2.23        0.87             1.80        12.4%           8.3%
+full load          17.55       0.48             21.35       100%            100%
+position-only      8.39        0.53             9.86        47.8%           46.2%
+idle               1.94        0.58             1.77        11.1%           8.3%
 =================  ==========  ===============  ==========  ==============  ==============
 
 The SS figures include the leakage beside them. TT leakage was not
@@ -319,7 +318,7 @@ recorded. The specification asks for idle within 15% and position-only
 within 35% of full load. The first is met, and the second is open after
 three attempts (``signoff/pending``). TT reads higher than SS at full load
 because its supply is 0.7 V against 0.63 V, and lower at idle, where
-leakage, which is higher at SS's 100 C, is over a third of the figure.
+leakage, which is higher at SS's 100 C, is about 30% of the figure.
 
 The SRAMs are not in these figures. The IR-drop analysis counts each
 two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
@@ -327,8 +326,8 @@ two-port macro (``fakeregfile_128x64``, five of them) at 4 mW and each
 on each rail at 0.63 V. These are estimates, because the kit's SRAM views
 are typical only and carry no power of their own for SS. A block at full
 load is therefore about 18 + 32 = 50 mW at SS, and six copies about
-300 mW. Sign-off's own power check of r25, which its IR-drop analysis
-uses, read 77.32 mW with the macros counted as above (s17). It is measured
+300 mW. Sign-off's own power check of r27, which its IR-drop analysis
+uses, read 76.95 mW with the macros counted as above (s19). It is measured
 over the bench run by sign-off's own method and is not reconciled with the
 table.
 

@@ -208,8 +208,8 @@ DRC markers (deck)          9                         0
 ==========================  ========================  ========================
 
 Times in ps unless given. The s18 figures on r26 are the same as s19's for
-slack, clocks, IR and power to the digits shown; eco-check's two routed
-nets moved none of them.
+slack, clocks, IR and power to the digits shown, but for setup at TT
+(+164.7 ps on r26); eco-check's two routed nets moved nothing else there.
 
 Own checks
 ----------

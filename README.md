@@ -135,10 +135,11 @@ Icarus Verilog and Python 3.11 (standard library only).
 | command | result |
 |---|---|
 | `make place` | the placed database under `build/flow` (`build/` may be a link to a cache folder) |
-| `make final` (from `flow/flow.mk`) | the clock tree, routing, the three ECO stages, fill, final report and GDS |
+| `make final` (from `flow/flow.mk`) | the clock tree, routing, the four stages after it (ECO, eco-vt, eco-post, eco-check), fill, final report and GDS |
 | `make eco` | the ECO stage on the routed database, in flow variant `eco`: threshold-voltage swaps, and with `VSD_ECO_ROUTE` at 1 (as set) clock, slew and hold repair and a routing round of every net |
 | `make eco-vt` | same-footprint threshold-voltage swaps on the ECO's routed database, in flow variant `eco_vt` |
-| `make eco-post` | port skew, slew and hold on the extracted wires of the eco-vt database, in flow variant `eco_post`, where `make final` then runs: leakage recovery in the first round, then rounds of swaps, clock-pin moves, clock buffers for early port registers and hold cells, each routing only the nets that it touched and routing again, around keep-out boxes, those that the router's own check finds too close to a held net (`flow/eco_post.tcl`) |
+| `make eco-post` | port skew, slew and hold on the extracted wires of the eco-vt database, in flow variant `eco_post`: leakage recovery in the first round, then rounds of swaps, clock-pin moves, clock buffers for early port registers and hold cells, each routing only the nets that it touched and routing again, around keep-out boxes, those that the router's own check finds too close to a held net (`flow/eco_post.tcl`) |
+| `make eco-check` | the router's own check on the tiles of every net that eco-post routed, on its last database, and a route of both nets of each marker in passes, in flow variant `eco_check`, where `make final` then runs (`flow/eco_check.tcl`) |
 | `make views` | GDS, abstract LEF, a late and an early Liberty at SS, TT and FF, netlist, SPEF and both stand-alone SDCs in `build/views`, each SDC resolved from the files that sign-off reads for its mode; `make views-copy` puts the LEF and Liberty into `views/` |
 | `make signoff` | everything from a clean checkout, then the views and `signoff run signoff/vsd.toml`, with every own script (`make own-checks`) running beside them into `build/own-checks.log`, which is printed at the end; `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make clock-report` | insertion delay and skew of `clk` and `cfg_clk` at SS and FF, in `build/checks/clock_report_SS.rpt` and `clock_report_FF.rpt` (also part of `make own-checks`) |
