@@ -34,7 +34,7 @@ holds the report lines behind its row.
    r23, "gated RTL, block-buffer release (f53727f), clean checkout", "GDS, ECO and eco-vt stages, views, whole sign-off (s14, s15)", "+12.5, extracted", 0, "-5.9 at FF (shift mode), extracted", 0, "0 (router), 0 (deck, sampled)", "15,241 (66%) at global route", r23_buffer_release.rst
    r24, "gated RTL, block-buffer release, r23's route", "ECO, eco-vt and new eco-post stages, GDS, views, sign-off s16 stopped before its last checks", "+10.0, extracted (flow)", 0, "+2.2 at FF, extracted (flow)", 0, "50 (sign-off routing check, eco-post routes against held nets without their patches)", "15,278 (66%) after eco-post", r24_post_route_eco.rst
    r25, "gated RTL, block-buffer release, r24's eco-vt database", "eco-post with the held nets' patches, GDS, views, whole sign-off (s17)", "+9.9, extracted", 0, "+2.2 at FF, extracted", 0, "0 (router), 65 (sign-off routing check), 9 (deck, sampled)", "15,278 (66%) after eco-post", r24_post_route_eco.rst
-   r26, "gated RTL, block-buffer release, r24's eco-vt database", "eco-post with checked routes and leakage recovery, GDS, views, whole sign-off (s18)", "+10.1, extracted", 0, "+2.0, extracted", 0, "0 (router's check after each route), 1 (sign-off routing check), 0 (deck, sampled)", "15,277 (66%) after eco-post", r26_checked_routes.rst
+   r26, "gated RTL, block-buffer release, r24's eco-vt database", "eco-post with checked routes and leakage recovery, GDS, views, whole sign-off (s18)", "+10.1, extracted", 0, "+2.0, extracted", 0, "0 left by the router's check after each route (it dropped bus-bit nets), 1 (sign-off routing check), 0 (deck, sampled)", "15,277 (66%) after eco-post", r26_checked_routes.rst
    r27, "gated RTL, block-buffer release, r26's eco-post database", "new eco-check stage, GDS, views, whole sign-off (s19)", "+10.1, extracted", 0, "+2.0 at FF, extracted", 0, "0 (router and its check), 0 (sign-off routing check), 0 (deck, sampled)", "15,277 (66%) after eco-check", r26_checked_routes.rst
 
 Checks of the sign-off command and the project's own scripts on a database
