@@ -63,10 +63,9 @@ lie within 5% of the period at every corner. Of the project's own checks on
 r27, scan shift, four-state simulation, floorplan, gating, SLVT share and
 the idle ratio pass; the position-only ratio reads 47.8% at SS against the
 specification's 35% and stands in `signoff/pending`. CI (`.ci/run`, with
-an empty HOME) passed on a clean clone of commit 6facfb8 in 979 s; the
-later commits add the eco-check stage and the name fix of the route checks
-(flow files outside CI's stages), views, documents, records,
-`runs/signoff.csv` and `signoff/pending`.
+an empty HOME) passed on a clean clone of commit c4c969c, which holds the
+flow, views, `runs/signoff.csv` and `signoff/pending` of s19, in 868 s; the
+later commits change documents and the runs table only.
 
 | target | limit | measured | run |
 |---|---|---|---|
